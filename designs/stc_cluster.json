@@ -1,0 +1,45 @@
+{
+  "top": "stc_cluster",
+  "files": [
+    "rtl/stc_pkg.sv",
+    "rtl/stc_clock_gate.sv",
+    "rtl/stc_sram_256x64.sv",
+    "rtl/stc_sram_256x32.sv",
+    "rtl/stc_rf_64x64.sv",
+    "rtl/stc_lane_in.sv",
+    "rtl/stc_encoder.sv",
+    "rtl/stc_loader.sv",
+    "rtl/stc_operand.sv",
+    "rtl/stc_match.sv",
+    "rtl/stc_dpg.sv",
+    "rtl/stc_merge.sv",
+    "rtl/stc_accum.sv",
+    "rtl/stc_drain.sv",
+    "rtl/stc_lane_ctrl.sv",
+    "rtl/stc_lane.sv",
+    "rtl/stc_op_in.sv",
+    "rtl/stc_decoder.sv",
+    "rtl/stc_spine.sv",
+    "rtl/stc_reset.sv",
+    "rtl/stc_result.sv",
+    "rtl/stc_cluster.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "stc_tb",
+    "files": ["tb/stc_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=sustained"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/stc_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_64x64", "stc_lane"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/stc_cluster_func.sdc"]},
+  "goal": {"figure": "tile_pair_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

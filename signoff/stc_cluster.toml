@@ -1,0 +1,43 @@
+include = "signoff/stc_cluster.limits.toml"
+design = "designs/stc_cluster.json"
+patience = 3
+
+[files]
+synth = "build/cluster/synth.v"
+def = "build/cluster/final.def"
+gds = "build/cluster/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/stc_cluster_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/stc_cluster_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "stc_lane"
+lef = "build/lane/views/stc_lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "build/lane/views/stc_lane_slow.lib", typical = "build/lane/views/stc_lane_typical.lib", fast = "build/lane/views/stc_lane_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location after placement"
+
+[power]
+workload = "test=virus"
