@@ -34,7 +34,7 @@ package stc_pkg;
 
   // SCAN
   localparam int LANE_CHAINS = 12;
-  localparam int TOP_CHAINS = 2;
+  localparam int TOP_CHAINS = 5;
   localparam int SCAN_W = LANES * LANE_CHAINS + TOP_CHAINS;
 
   // SPINE KINDS
