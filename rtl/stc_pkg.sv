@@ -1,6 +1,6 @@
 // Sizes, codes and packet fields shared by the cluster RTL and its testbench.
 `ifndef STC_PAIRS
-`define STC_PAIRS 16
+`define STC_PAIRS 12
 `endif
 
 package stc_pkg;
@@ -33,7 +33,7 @@ package stc_pkg;
   localparam int READY_DELAY = 8;            // edges from rst_n sampled high to op_ready high
 
   // SCAN
-  localparam int LANE_CHAINS = 12;
+  localparam int LANE_CHAINS = 14;
   localparam int TOP_CHAINS = 5;
   localparam int SCAN_W = LANES * LANE_CHAINS + TOP_CHAINS;
 
