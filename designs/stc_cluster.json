@@ -25,21 +25,60 @@
     "rtl/stc_cluster.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "stc_tb",
-    "files": ["tb/stc_tb.sv"],
+    "files": [
+      "tb/stc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=sustained"]
+    "plusargs": [
+      "+test=sustained",
+      "+test=virus",
+      "+test=reset",
+      "+test=stall",
+      "+test=short",
+      "+test=zeros",
+      "+test=config",
+      "+test=malformed",
+      "+test=extreme"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/stc_model.py",
-  "macros": ["fakeram_256x64", "fakeram7_256x32", "fakeregfile_64x64", "stc_lane"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x32",
+    "fakeregfile_64x64",
+    "stc_lane"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/stc_cluster_func.sdc"]},
-  "goal": {"figure": "tile_pair_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/stc_cluster_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "tile_pair_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

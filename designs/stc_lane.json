@@ -46,9 +46,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=sustained"
+      "+test=sustained",
+      "+test=virus",
+      "+test=reset",
+      "+test=stall",
+      "+test=short",
+      "+test=zeros",
+      "+test=config",
+      "+test=malformed",
+      "+test=extreme"
     ],
-    "instance": "dut.u_lane_0"
+    "instance": "dut.u_lane_0",
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/stc_model.py",

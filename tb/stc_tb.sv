@@ -1,0 +1,1116 @@
+module stc_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import stc_pkg::*;
+
+  localparam int K_MAX = CHUNK_K * KC_MAX;
+  localparam int TILE_WORDS = ROWS * COLS;
+  localparam int TILE_BEATS = TILE_WORDS / 8;
+  localparam int POWER_UP_CYCLES = 20;
+  localparam int RESET_CYCLES = 16;
+  localparam int UNJUDGED_EDGES = 2;       // power-up edges before outputs are judged
+  localparam int QUIET_CYCLES = 300;
+  localparam int PROGRESS_LIMIT = 12000;
+  localparam int CYCLE_LIMIT = 60000;
+  localparam int MESSAGE_LIMIT = 20;
+  localparam int TILE_PAIR_LIMIT = 35200;
+  localparam int VIRUS_CYCLE_LIMIT = 20000;
+  localparam byte MIN_VALUE = -128;
+  localparam byte MAX_VALUE = 127;
+
+  // TILE REQUESTS
+  typedef enum logic [3:0] {
+    TILE_RANDOM,
+    TILE_SKEWED,
+    TILE_ZERO_LINES,
+    TILE_EMPTY_GROUP,
+    TILE_DISJOINT,
+    TILE_NO_WEIGHTS,
+    TILE_EXTREME,
+    TILE_EXTREME_RANDOM,
+    TILE_CONFIG
+  } tile_kind_t;
+
+  typedef struct packed {
+    tile_kind_t kind;
+    logic [7:0] lanes;
+    logic [2:0] kc;
+    logic [6:0] act_zero;                  // percent
+    logic [6:0] wgt_zero;                  // percent
+    logic [6:0] bad_headers;               // percent of headers preceded by a malformed one
+  } tile_request_t;
+
+  // DESIGN PORTS
+  logic clk;
+  logic rst_n;
+  logic op_valid;
+  logic op_ready;
+  logic [255:0] op_data;
+  logic op_error;
+  logic res_valid;
+  logic res_ready;
+  logic [255:0] res_data;
+  logic [2:0] res_lane;
+  logic res_last;
+  logic scan_en;
+  logic [SCAN_W-1:0] scan_in;
+  logic [SCAN_W-1:0] scan_out;
+
+  stc_cluster dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .op_valid(op_valid),
+    .op_ready(op_ready),
+    .op_data(op_data),
+    .op_error(op_error),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_data(res_data),
+    .res_lane(res_lane),
+    .res_last(res_last),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // CLOCK
+  real period_ns;
+  real high_ns;
+
+  initial begin
+    clk = 1'b0;
+    period_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
+    forever begin
+      #(period_ns - high_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // TEST STATE
+  bit bench_ready = 1'b0;                  // set once the state below is initialized
+  string test_name;
+  int seed;
+  int errors;
+  int cycle;
+  longint unsigned rng_state;
+
+  // operand driver
+  logic [255:0] op_queue [$];
+  bit op_bad_queue [$];                    // entry is a malformed header
+  bit op_current_bad;
+  bit op_taken;
+  bit op_flush;
+  int op_gap_percent;
+  int op_beats_taken;
+  int bad_header_percent;
+  int bad_headers_taken;
+  bit error_seen;
+
+  // result monitor
+  int res_ready_percent;
+  bit res_hold_low;
+  bit res_taken;
+  bit res_stalled;
+  logic [255:0] stalled_data;
+  logic [2:0] stalled_lane;
+  logic stalled_last;
+  int res_beats_taken;
+
+  // reset
+  int reset_request;
+  bit sampled_rst_n;
+  bit reset_judged;
+  int low_edges;
+  int release_edge;
+  bit release_seen;
+
+  // scoreboard
+  tile_request_t tile_requests [$];
+  int unsigned expect_words [LANES][$];
+  int expect_tile [LANES][$];
+  int beat_in_tile [LANES];
+  int tiles_received [LANES];
+  int tile_first_cycle [LANES][$];
+  int tile_last_cycle [LANES][$];
+  int tile_serial;
+  int lane_kc [LANES];
+  int idle_cycles;
+
+  // tile data
+  byte act_values [LANES][ROWS][K_MAX];
+  byte wgt_values [COLS][K_MAX];
+  bit pad_garbage;
+  bit vary_packets;
+  bit garbage_headers;
+
+  // RANDOM NUMBERS
+  // A local xorshift generator keeps the stimulus identical in every simulator
+  // for a given +seed.
+  function automatic int unsigned random_word();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state[63:32];
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic logic [255:0] random_beat();
+    logic [255:0] beat;
+    for (int i = 0; i < 8; i++)
+      beat[32*i +: 32] = random_word();
+    return beat;
+  endfunction
+
+  function automatic byte nonzero_value();
+    int value;
+    value = random_below(255) - 128;
+    if (value >= 0)
+      value++;
+    return byte'(value);
+  endfunction
+
+  function automatic byte sparse_value(int zero_percent);
+    if (chance(zero_percent))
+      return 8'sd0;
+    return nonzero_value();
+  endfunction
+
+  // FAILURES
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MESSAGE_LIMIT)
+      $display("BENCH FAIL %s (cycle %0d)", message, cycle);
+  endfunction
+
+  // BENCH CYCLE
+  // Every pin is driven and sampled at the falling edge, half a cycle away from
+  // the edge that registers it, so RTL and netlist runs see the same order.
+  always @(negedge clk)
+    if (bench_ready)
+      bench_cycle();
+
+  function automatic void bench_cycle();
+    cycle++;
+    sampled_rst_n = rst_n;
+
+    if (reset_request > 0) begin
+      rst_n = 1'b0;
+      reset_request--;
+    end else begin
+      rst_n = 1'b1;
+    end
+
+    while (tile_requests.size() > 0)
+      build_tile(tile_requests.pop_front());
+
+    check_reset_outputs();
+    check_error_flag();
+    drive_operands();
+    monitor_results();
+    watch_progress();
+  endfunction
+
+  // RESET CHECKS
+  function automatic void check_reset_outputs();
+    if (!sampled_rst_n) begin
+      low_edges++;
+      release_seen = 1'b0;
+      bad_headers_taken = 0;
+      error_seen = 1'b0;
+      if (low_edges > UNJUDGED_EDGES)
+        reset_judged = 1'b1;
+      if (reset_judged) begin
+        if (op_ready !== 1'b0)
+          fail("op_ready not low during reset");
+        if (res_valid !== 1'b0)
+          fail("res_valid not low during reset");
+        if (op_error !== 1'b0)
+          fail("op_error not low during reset");
+      end
+      return;
+    end
+
+    if (!release_seen) begin
+      release_seen = 1'b1;
+      release_edge = cycle;
+      low_edges = 0;
+    end
+
+    if (!reset_judged)
+      return;
+
+    if (cycle - release_edge < READY_DELAY && op_ready !== 1'b0)
+      fail($sformatf("op_ready high %0d edges after reset release", cycle - release_edge));
+    if (cycle - release_edge == READY_DELAY && op_ready !== 1'b1)
+      fail($sformatf("op_ready not high %0d edges after reset release", READY_DELAY));
+    if (cycle - release_edge <= READY_DELAY && res_valid !== 1'b0)
+      fail("res_valid high before any data after reset");
+    if ($isunknown({op_ready, res_valid, op_error}))
+      fail("unknown value on op_ready, res_valid or op_error");
+  endfunction
+
+  // ERROR FLAG
+  // The decoder may hold a header behind stalled payload for a long time, so
+  // the rise of op_error is only required once the stream has drained.
+  function automatic void check_error_flag();
+    if (!sampled_rst_n || !reset_judged)
+      return;
+    if (op_error === 1'b1 && bad_headers_taken == 0)
+      fail("op_error set with no malformed header");
+    if (error_seen && op_error !== 1'b1)
+      fail("op_error fell before reset");
+    if (op_error === 1'b1)
+      error_seen = 1'b1;
+  endfunction
+
+  // OPERAND DRIVER
+  function automatic void drive_operands();
+    if (op_taken || op_flush)
+      op_valid = 1'b0;
+    op_flush = 1'b0;
+
+    if (!op_valid && op_queue.size() > 0) begin
+      if (!rst_n || !sampled_rst_n || op_gap_percent == 0 || !chance(op_gap_percent)) begin
+        op_valid = 1'b1;
+        op_data = op_queue.pop_front();
+        op_current_bad = op_bad_queue.pop_front();
+      end
+    end
+
+    op_taken = op_valid && (op_ready === 1'b1) && rst_n && reset_judged;
+    if (op_taken) begin
+      op_beats_taken++;
+      if (op_current_bad)
+        bad_headers_taken++;
+    end
+  endfunction
+
+  // RESULT MONITOR
+  function automatic void monitor_results();
+    if (res_stalled && sampled_rst_n) begin
+      if (res_valid !== 1'b1)
+        fail("res_valid dropped before the beat was taken");
+      else if (res_data !== stalled_data || res_lane !== stalled_lane || res_last !== stalled_last)
+        fail("result beat changed while res_ready was low");
+    end
+
+    if (res_hold_low || !reset_judged)
+      res_ready = 1'b0;
+    else if (res_ready_percent >= 100)
+      res_ready = 1'b1;
+    else
+      res_ready = chance(res_ready_percent);
+
+    res_taken = (res_valid === 1'b1) && res_ready && rst_n;
+    res_stalled = (res_valid === 1'b1) && !res_ready && rst_n && reset_judged;
+    stalled_data = res_data;
+    stalled_lane = res_lane;
+    stalled_last = res_last;
+
+    if (res_taken)
+      take_result_beat();
+  endfunction
+
+  function automatic void take_result_beat();
+    int lane;
+    int beat;
+    int tile;
+    int unsigned expected;
+    int unsigned received;
+
+    res_beats_taken++;
+    if ($isunknown({res_lane, res_last}) || $isunknown(res_data)) begin
+      fail("unknown value in a result beat");
+      return;
+    end
+
+    lane = int'(res_lane);
+    if (expect_words[lane].size() == 0) begin
+      fail($sformatf("result beat for lane %0d with no tile outstanding", lane));
+      return;
+    end
+
+    beat = beat_in_tile[lane];
+    tile = expect_tile[lane][0];
+    for (int i = 0; i < 8; i++) begin
+      expected = expect_words[lane].pop_front();
+      received = res_data[32*i +: 32];
+      if (received !== expected)
+        fail($sformatf("lane %0d tile %0d row %0d column %0d: got %0d, expected %0d",
+                       lane, tile, beat / 4, 8 * (beat % 4) + i, int'(received), int'(expected)));
+    end
+
+    if (res_last !== (beat == TILE_BEATS - 1))
+      fail($sformatf("lane %0d tile %0d beat %0d: res_last is %0b", lane, tile, beat, res_last));
+
+    if (beat == 0)
+      tile_first_cycle[lane].push_back(cycle);
+    if (beat == TILE_BEATS - 1) begin
+      tile_last_cycle[lane].push_back(cycle);
+      tiles_received[lane]++;
+      void'(expect_tile[lane].pop_front());
+      beat_in_tile[lane] = 0;
+    end else begin
+      beat_in_tile[lane] = beat + 1;
+    end
+  endfunction
+
+  // WATCHDOG
+  function automatic void watch_progress();
+    if (cycle > CYCLE_LIMIT) begin
+      fail($sformatf("watchdog: run exceeded %0d cycles", CYCLE_LIMIT));
+      finish_run();
+    end
+
+    if (op_taken || res_taken || res_hold_low || !outstanding())
+      idle_cycles = 0;
+    else
+      idle_cycles++;
+    if (idle_cycles > PROGRESS_LIMIT) begin
+      fail($sformatf("no transfer for %0d cycles with work outstanding", PROGRESS_LIMIT));
+      finish_run();
+    end
+  endfunction
+
+  function automatic bit outstanding();
+    if (tile_requests.size() > 0 || op_queue.size() > 0 || op_valid)
+      return 1'b1;
+    for (int lane = 0; lane < LANES; lane++)
+      if (expect_words[lane].size() > 0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // HEADERS
+  function automatic logic [255:0] header(logic [1:0] kind, logic [7:0] lanes,
+                                         logic [15:0] count, logic [1:0] kc_minus_1);
+    logic [255:0] beat;
+    beat = '0;
+    if (garbage_headers && chance(50)) begin
+      // bits outside the fields must be ignored by the decoder
+      beat = random_beat();
+      beat[HDR_SYNC_LO +: 16] = '0;
+      beat[HDR_COUNT_LO +: 16] = '0;
+      beat[HDR_LANES_LO +: 8] = '0;
+      beat[HDR_KIND_LO +: 2] = '0;
+      if (kind == PKT_CFG)
+        beat[HDR_KC_LO +: 2] = '0;
+    end
+    beat[HDR_KIND_LO +: 2] = kind;
+    beat[HDR_LANES_LO +: 8] = lanes;
+    beat[HDR_COUNT_LO +: 16] = count;
+    if (kind == PKT_CFG)
+      beat[HDR_KC_LO +: 2] = kc_minus_1;
+    beat[HDR_SYNC_LO +: 16] = HDR_SYNC;
+    return beat;
+  endfunction
+
+  function automatic logic [255:0] malformed_header();
+    logic [255:0] beat;
+    logic [1:0] kind;
+    logic [7:0] lanes;
+    logic [15:0] count;
+    logic [15:0] sync;
+    logic [1:0] kc_minus_1;
+
+    kind = PKT_ACT;
+    lanes = 8'hFF;
+    count = 16'd256;
+    sync = HDR_SYNC;
+    kc_minus_1 = 2'd0;
+    case (random_below(9))
+      0: sync = HDR_SYNC ^ 16'(1 << random_below(16));
+      1: kind = 2'd3;
+      2: lanes = 8'h00;
+      3: count = 16'd0;
+      4: begin
+        kind = PKT_WGT;
+        count = 16'd0;
+      end
+      5: begin
+        kind = PKT_CFG;
+        count = 16'(1 + random_below(65535));
+      end
+      6: begin
+        kind = PKT_CFG;
+        count = 16'd0;
+        sync = 16'h5AA5;
+      end
+      7: begin
+        kind = PKT_CFG;
+        lanes = 8'h00;
+        count = 16'd0;
+        kc_minus_1 = 2'd1;
+      end
+      default: begin
+        kind = 2'(random_word());
+        sync = 16'(random_word());
+        if (sync == HDR_SYNC)
+          sync = ~sync;
+      end
+    endcase
+    beat = header(kind, lanes, count, kc_minus_1);
+    beat[HDR_SYNC_LO +: 16] = sync;
+    return beat;
+  endfunction
+
+  // PACKETS
+  function automatic void push_beat(logic [255:0] beat, bit bad);
+    op_queue.push_back(beat);
+    op_bad_queue.push_back(bad);
+  endfunction
+
+  function automatic void push_header(logic [1:0] kind, logic [7:0] lanes,
+                                      logic [15:0] count, logic [1:0] kc_minus_1);
+    for (int i = 0; i < 2; i++)
+      if (chance(bad_header_percent))
+        push_beat(malformed_header(), 1'b1);
+    push_beat(header(kind, lanes, count, kc_minus_1), 1'b0);
+  endfunction
+
+  function automatic void send_config(logic [7:0] lanes, int kc);
+    push_header(PKT_CFG, lanes, 16'd0, 2'(kc - 1));
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes[lane])
+        lane_kc[lane] = kc;
+  endfunction
+
+  function automatic void send_activations(logic [7:0] lanes, int chunk);
+    int named [$];
+    int lane;
+    int share;
+    logic [255:0] beat;
+
+    for (int i = 0; i < LANES; i++)
+      if (lanes[i])
+        named.push_back(i);
+    push_header(PKT_ACT, lanes, 16'(32 * named.size()), 2'd0);
+
+    for (int i = 0; i < 32 * named.size(); i++) begin
+      lane = named[i % named.size()];
+      share = i / named.size();
+      for (int j = 0; j < 32; j++)
+        beat[8*j +: 8] = act_values[lane][share / 2][CHUNK_K * chunk + 32 * (share % 2) + j];
+      push_beat(beat, 1'b0);
+    end
+  endfunction
+
+  function automatic void send_weights(logic [7:0] lanes, int chunk);
+    logic [255:0] bitmaps;
+    logic [255:0] values [8];
+    int beat;
+    int slot;
+    int element;
+    int column;
+    int block;
+    int packed_bytes;
+    byte value;
+
+    push_header(PKT_WGT, lanes, 16'd8, 2'd0);
+    for (int group = 0; group < 8; group++) begin
+      bitmaps = '0;
+      for (int j = 0; j < 8; j++)
+        values[j] = pad_garbage ? random_beat() : '0;
+
+      packed_bytes = 0;
+      for (int position = 0; position < 256; position++) begin
+        beat = position / 32;
+        slot = (position / 8) % 4;
+        element = position % 8;
+        column = (8 * group + beat) / 2;
+        block = 4 * ((8 * group + beat) % 2) + slot;
+        if (element == 0)
+          packed_bytes = 0;
+        value = wgt_values[column][CHUNK_K * chunk + 8 * block + element];
+        if (value != 0) begin
+          bitmaps[8 * (4 * beat + slot) + element] = 1'b1;
+          values[beat][64 * slot + 8 * packed_bytes +: 8] = value;
+          packed_bytes++;
+        end
+      end
+
+      push_beat(bitmaps, 1'b0);
+      for (int j = 0; j < 8; j++)
+        push_beat(values[j], 1'b0);
+    end
+  endfunction
+
+  // Each lane of a tile gets exactly one activation packet and one weight
+  // packet per chunk, so packets are split by lane subsets.
+  function automatic void send_chunk(logic [7:0] lanes, int chunk);
+    logic [8:0] packets [$];               // weights flag and lane mask
+    logic [7:0] first_part;
+    int style;
+
+    style = vary_packets ? random_below(3) : 0;
+    first_part = lanes & 8'(random_word());
+    if (style == 2 && (first_part == 0 || first_part == lanes))
+      style = 0;
+
+    case (style)
+      0: packets.push_back({1'b0, lanes});
+      1: begin
+        for (int lane = 0; lane < LANES; lane++)
+          if (lanes[lane])
+            packets.push_back({1'b0, 8'(1 << lane)});
+      end
+      default: begin
+        packets.push_back({1'b0, first_part});
+        packets.push_back({1'b0, lanes & ~first_part});
+      end
+    endcase
+    if (vary_packets && chance(50))
+      packets.push_front({1'b1, lanes});
+    else
+      packets.push_back({1'b1, lanes});
+
+    foreach (packets[i]) begin
+      if (packets[i][8])
+        send_weights(packets[i][7:0], chunk);
+      else
+        send_activations(packets[i][7:0], chunk);
+    end
+  endfunction
+
+  function automatic void send_tile(logic [7:0] lanes, int kc);
+    logic [7:0] stale;
+    int lane;
+    int row;
+    int column;
+    int sum;
+
+    stale = '0;
+    for (int i = 0; i < LANES; i++)
+      if (lanes[i] && lane_kc[i] != kc)
+        stale[i] = 1'b1;
+    if (stale != 0)
+      send_config(stale, kc);
+
+    for (int chunk = 0; chunk < kc; chunk++)
+      send_chunk(lanes, chunk);
+
+    for (int index = 0; index < LANES * TILE_WORDS; index++) begin
+      lane = index / TILE_WORDS;
+      row = (index / COLS) % ROWS;
+      column = index % COLS;
+      if (!lanes[lane])
+        continue;
+      sum = 0;
+      for (int k = 0; k < CHUNK_K * kc; k++)
+        sum += int'(act_values[lane][row][k]) * int'(wgt_values[column][k]);
+      expect_words[lane].push_back(sum);
+      if (index % TILE_WORDS == TILE_WORDS - 1)
+        expect_tile[lane].push_back(tile_serial);
+    end
+    tile_serial++;
+  endfunction
+
+  // TILE DATA
+  function automatic void fill_random(int act_zero_percent, int wgt_zero_percent);
+    for (int index = 0; index < LANES * ROWS * K_MAX; index++)
+      act_values[index / (ROWS * K_MAX)][(index / K_MAX) % ROWS][index % K_MAX] = sparse_value(act_zero_percent);
+    for (int index = 0; index < COLS * K_MAX; index++)
+      wgt_values[index / K_MAX][index % K_MAX] = sparse_value(wgt_zero_percent);
+  endfunction
+
+  // Row r belongs to dot-product group r % 4, so one density per group makes
+  // the groups run at different rates.
+  function automatic void skew_rows();
+    int group_zero_percent [4] = '{45, 70, 85, 95};
+    int lane;
+    int row;
+    for (int index = 0; index < LANES * ROWS * K_MAX; index++) begin
+      lane = index / (ROWS * K_MAX);
+      row = (index / K_MAX) % ROWS;
+      act_values[lane][row][index % K_MAX] = sparse_value(group_zero_percent[(row + lane) % 4]);
+    end
+  endfunction
+
+  function automatic void clear_row(int lane, int row);
+    for (int k = 0; k < K_MAX; k++)
+      act_values[lane][row][k] = 8'sd0;
+  endfunction
+
+  function automatic void clear_column(int column);
+    for (int k = 0; k < K_MAX; k++)
+      wgt_values[column][k] = 8'sd0;
+  endfunction
+
+  // The activation row keeps even K indices and the weight column odd ones,
+  // so their bitmaps never meet.
+  function automatic void make_disjoint(int lane, int row, int column);
+    for (int k = 0; k < K_MAX; k++) begin
+      if (k % 2 == 0) begin
+        if (act_values[lane][row][k] == 0)
+          act_values[lane][row][k] = nonzero_value();
+        wgt_values[column][k] = 8'sd0;
+      end else begin
+        act_values[lane][row][k] = 8'sd0;
+      end
+    end
+  endfunction
+
+  function automatic byte extreme_value(int pattern, int k);
+    case (pattern % 4)
+      0: return MIN_VALUE;
+      1: return MAX_VALUE;
+      2: return (k % 2 == 0) ? MIN_VALUE : MAX_VALUE;
+      default: return (k % 2 == 0) ? MAX_VALUE : MIN_VALUE;
+    endcase
+  endfunction
+
+  function automatic void fill_extreme_random(int zero_percent);
+    for (int index = 0; index < LANES * ROWS * K_MAX; index++)
+      act_values[index / (ROWS * K_MAX)][(index / K_MAX) % ROWS][index % K_MAX] =
+        chance(zero_percent) ? 8'sd0 : (chance(50) ? MIN_VALUE : MAX_VALUE);
+    for (int index = 0; index < COLS * K_MAX; index++)
+      wgt_values[index / K_MAX][index % K_MAX] =
+        chance(zero_percent) ? 8'sd0 : (chance(50) ? MIN_VALUE : MAX_VALUE);
+  endfunction
+
+  // Rows 0, 5, 10 and 15 (one per dot-product group) are dense over every
+  // column, so each extreme product sum over K = 256 appears without the cost
+  // of a dense tile.
+  function automatic void set_extreme_lines();
+    int lane;
+    int row;
+    for (int index = 0; index < LANES * 4 * K_MAX; index++) begin
+      lane = index / (4 * K_MAX);
+      row = 5 * ((index / K_MAX) % 4);
+      act_values[lane][row][index % K_MAX] = extreme_value(row / 5 + lane, index % K_MAX);
+    end
+    for (int index = 0; index < COLS * K_MAX; index++)
+      wgt_values[index / K_MAX][index % K_MAX] = extreme_value(index / K_MAX / 4, index % K_MAX);
+  endfunction
+
+  function automatic void build_tile(tile_request_t request);
+    bad_header_percent = int'(request.bad_headers);
+    if (request.kind == TILE_CONFIG) begin
+      send_config(request.lanes, int'(request.kc));
+      return;
+    end
+
+    if (request.kind == TILE_EXTREME || request.kind == TILE_EXTREME_RANDOM)
+      fill_extreme_random(int'(request.act_zero));
+    else
+      fill_random(int'(request.act_zero), int'(request.wgt_zero));
+
+    case (request.kind)
+      TILE_SKEWED: skew_rows();
+      TILE_EXTREME: set_extreme_lines();
+      TILE_ZERO_LINES: begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          clear_row(lane, lane);
+          make_disjoint(lane, (lane + 5) % ROWS, 7);
+          make_disjoint(lane, (lane + 9) % ROWS, 20);
+          clear_row(lane, (lane + 3 + random_below(ROWS - 3)) % ROWS);
+        end
+        clear_column(3);
+      end
+      TILE_EMPTY_GROUP: begin
+        // group 0 gets no partial sum, every group ends on an unmatched output
+        for (int index = 0; index < LANES * 4; index++)
+          clear_row(index / 4, 4 * (index % 4));
+        clear_column(COLS - 1);
+      end
+      TILE_DISJOINT: begin
+        for (int index = 0; index < LANES * ROWS; index++)
+          make_disjoint(index / ROWS, index % ROWS, (index % ROWS + index / ROWS) % COLS);
+      end
+      TILE_NO_WEIGHTS: begin
+        for (int column = 0; column < COLS; column++)
+          clear_column(column);
+      end
+      default: ;
+    endcase
+
+    send_tile(request.lanes, int'(request.kc));
+    bad_header_percent = 0;
+  endfunction
+
+  // SEQUENCING
+  function automatic void tile(tile_kind_t kind, logic [7:0] lanes, int kc,
+                               int act_zero = 50, int wgt_zero = 50, int bad_headers = 0);
+    tile_request_t request;
+    request.kind = kind;
+    request.lanes = lanes;
+    request.kc = 3'(kc);
+    request.act_zero = 7'(act_zero);
+    request.wgt_zero = 7'(wgt_zero);
+    request.bad_headers = 7'(bad_headers);
+    tile_requests.push_back(request);
+  endfunction
+
+  function automatic void configure(logic [7:0] lanes, int kc);
+    tile(TILE_CONFIG, lanes, kc);
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // Drops everything not yet taken, since reset loses all traffic in flight.
+  // Tiles requested right after this call are offered on the port through the
+  // reset, so the first header meets the first cycle of op_ready.
+  function automatic void reset_design(int hold_cycles);
+    tile_requests.delete();
+    op_queue.delete();
+    op_bad_queue.delete();
+    op_flush = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      expect_words[lane].delete();
+      expect_tile[lane].delete();
+      beat_in_tile[lane] = 0;
+      lane_kc[lane] = KC_MAX;
+    end
+    reset_request = hold_cycles;
+  endfunction
+
+  task automatic wait_done(string step);
+    while (outstanding())
+      @(posedge clk);
+
+    wait_cycles(QUIET_CYCLES);
+    if (res_valid === 1'b1)
+      fail($sformatf("%s: result beat after every tile was received", step));
+    if (bad_headers_taken > 0 && op_error !== 1'b1)
+      fail($sformatf("%s: op_error not set after %0d malformed headers", step, bad_headers_taken));
+  endtask
+
+  task automatic wait_results(int lane, int tiles);
+    while (tiles_received[lane] < tiles)
+      @(posedge clk);
+  endtask
+
+  // Waits until a result is held at the port and the operand port has refused
+  // the stream for a while, so every buffer between them is full.
+  task automatic wait_backed_up(int cycles);
+    int blocked;
+    blocked = 0;
+    while (blocked < cycles) begin
+      @(posedge clk);
+      blocked = (op_ready === 1'b0 && op_valid && res_valid === 1'b1) ? blocked + 1 : 0;
+    end
+  endtask
+
+  // MEASUREMENTS
+  // Steady-state cycles per tile of one lane: spacing of its res_last beats,
+  // leaving out the first tile, which includes the pipeline fill.
+  function automatic int steady_tile_cycles(int lane);
+    int count;
+    count = tile_last_cycle[lane].size();
+    if (count < 3)
+      return 0;
+    return (tile_last_cycle[lane][count-1] - tile_last_cycle[lane][1] + count - 3) / (count - 2);
+  endfunction
+
+  // Returns the longest drain of the lane, first to last result beat of a tile.
+  function automatic int check_drain(int lane, int tile_cycles);
+    int drain;
+    int longest;
+    longest = 0;
+    for (int tile = 0; tile < tile_first_cycle[lane].size(); tile++) begin
+      drain = tile_last_cycle[lane][tile] - tile_first_cycle[lane][tile] + 1;
+      if (drain > longest)
+        longest = drain;
+      if (10 * drain > 6 * tile_cycles)
+        fail($sformatf("lane %0d tile %0d drained in %0d cycles, over 60%% of %0d",
+                       lane, tile, drain, tile_cycles));
+    end
+    return longest;
+  endfunction
+
+  function automatic int max_of(int a, int b);
+    return (a > b) ? a : b;
+  endfunction
+
+  function automatic void check_tile_count(int tiles);
+    for (int lane = 0; lane < LANES; lane++)
+      if (tiles_received[lane] != tiles)
+        fail($sformatf("lane %0d returned %0d tiles, expected %0d", lane, tiles_received[lane], tiles));
+  endfunction
+
+  // RUNS
+  task automatic run_sustained();
+    int tiles = 5;
+    int worst;
+    int lane_cycles;
+    int drain;
+
+    for (int i = 0; i < tiles; i++)
+      tile(TILE_RANDOM, 8'hFF, KC_MAX);
+    wait_done("sustained");
+    check_tile_count(tiles);
+
+    worst = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_cycles = steady_tile_cycles(lane);
+      $display("INFO lane %0d steady tile cycles %0d", lane, lane_cycles);
+      if (lane_cycles > worst)
+        worst = lane_cycles;
+    end
+    drain = 0;
+    for (int lane = 0; lane < LANES; lane++)
+      drain = max_of(drain, check_drain(lane, worst));
+    $display("INFO longest drain %0d cycles against a tile of %0d", drain, worst);
+
+    $display("FIGURE tile_cycles %0d", worst);
+    $display("FIGURE pairs %0d", PAIRS);
+    if (worst == 0 || worst * PAIRS > TILE_PAIR_LIMIT)
+      fail($sformatf("tile_cycles %0d x pairs %0d exceeds %0d", worst, PAIRS, TILE_PAIR_LIMIT));
+  endtask
+
+  task automatic run_virus();
+    int tiles = 3;
+    int kc = 2;
+    int ideal;
+    int spacing;
+    int drain;
+
+    for (int i = 0; i < tiles; i++)
+      tile(TILE_RANDOM, 8'hFF, kc, 0, 0);
+    wait_done("virus");
+    check_tile_count(tiles);
+
+    ideal = ROWS * COLS * CHUNK_K * kc / PAIRS;
+    drain = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 1; i < tile_last_cycle[lane].size(); i++) begin
+        spacing = tile_last_cycle[lane][i] - tile_last_cycle[lane][i-1];
+        $display("INFO lane %0d tile %0d cycles %0d, four accumulates a cycle give %0d",
+                 lane, i, spacing, ideal);
+        if (100 * spacing > 103 * ideal || 100 * spacing < 97 * ideal)
+          fail($sformatf("lane %0d tile %0d took %0d cycles, not within 3%% of %0d",
+                         lane, i, spacing, ideal));
+      end
+      drain = max_of(drain, check_drain(lane, ideal));
+    end
+    $display("INFO longest drain %0d cycles against a tile of %0d", drain, ideal);
+    if (cycle > VIRUS_CYCLE_LIMIT)
+      fail($sformatf("power-virus run took %0d cycles", cycle));
+  endtask
+
+  task automatic run_reset();
+    op_gap_percent = 10;
+    res_ready_percent = 80;
+    vary_packets = 1'b1;
+
+    // traffic before the reset, with the error flag set
+    configure(8'hFF, 2);
+    tile(TILE_RANDOM, 8'hFF, 2, 50, 50, 100);
+    res_hold_low = 1'b1;
+    for (int i = 0; i < 5; i++)
+      tile(TILE_RANDOM, 8'hFF, 2);
+    wait_backed_up(200);
+
+    // the lanes are back at K = 256, with no configuration sent
+    res_hold_low = 1'b0;
+    reset_design(RESET_CYCLES);
+    tile(TILE_RANDOM, 8'hFF, KC_MAX);
+    wait_done("first tile after reset");
+
+    tile(TILE_RANDOM, 8'h3D, 1, 60, 40);
+    tile(TILE_RANDOM, 8'hFF, 1, 40, 60);
+    wait_done("reset");
+  endtask
+
+  task automatic run_stall();
+    op_gap_percent = 20;
+    res_ready_percent = 90;
+    vary_packets = 1'b1;
+    for (int i = 0; i < 6; i++)
+      tile(TILE_RANDOM, 8'hFF, (i % 2 == 0) ? 1 : 2);
+    wait_results(0, 1);
+    res_hold_low = 1'b1;
+    wait_cycles(5000);
+    res_hold_low = 1'b0;
+    wait_done("stall");
+  endtask
+
+  task automatic run_short();
+    for (int i = 0; i < 8; i++)
+      tile(TILE_SKEWED, 8'hFF, 1, 0, 75);
+    wait_done("short back to back");
+
+    res_ready_percent = 60;
+    op_gap_percent = 10;
+    for (int i = 0; i < 4; i++)
+      tile(TILE_SKEWED, 8'hFF, 1, 0, 75);
+    wait_done("short");
+  endtask
+
+  task automatic run_zeros();
+    res_ready_percent = 85;
+    pad_garbage = 1'b1;
+
+    // nonzero sums left in both tile buffers
+    tile(TILE_RANDOM, 8'hFF, 1, 30, 30);
+    tile(TILE_RANDOM, 8'hFF, 1, 30, 30);
+    wait_done("zeros warm-up");
+
+    reset_design(RESET_CYCLES);
+    tile(TILE_RANDOM, 8'hFF, 1, 100, 100);
+    tile(TILE_ZERO_LINES, 8'hFF, 1);
+    tile(TILE_RANDOM, 8'hFF, 1);
+    tile(TILE_EMPTY_GROUP, 8'hFF, 1, 40, 40);
+    tile(TILE_RANDOM, 8'hFF, 2, 100, 100);
+    tile(TILE_DISJOINT, 8'hFF, 1, 30, 30);
+    tile(TILE_NO_WEIGHTS, 8'hFF, 1, 0, 0);
+    tile(TILE_EMPTY_GROUP, 8'hFF, 2, 20, 20);
+    wait_done("zeros");
+  endtask
+
+  task automatic run_config();
+    op_gap_percent = 10;
+    res_ready_percent = 90;
+    vary_packets = 1'b1;
+
+    // A and B at K = 64, then C at K = 192, all in flight together
+    configure(8'hFF, 1);
+    tile(TILE_RANDOM, 8'hFF, 1);
+    tile(TILE_RANDOM, 8'hFF, 1);
+    configure(8'hFF, 3);
+    tile(TILE_RANDOM, 8'hFF, 3);
+
+    // lane sets and K changed on part of the lanes
+    configure(8'hF0, 1);
+    tile(TILE_RANDOM, 8'h0F, 3, 60, 60);
+    tile(TILE_RANDOM, 8'hF1, 1, 60, 60);
+    tile(TILE_RANDOM, 8'h25, 2, 60, 60);
+    wait_done("configuration in flight");
+
+    // later tiles loaded ahead of their start while results are held back
+    res_hold_low = 1'b1;
+    configure(8'hFF, 2);
+    for (int i = 0; i < 3; i++)
+      tile(TILE_RANDOM, 8'hFF, 2);
+    configure(8'hFF, 1);
+    tile(TILE_RANDOM, 8'hFF, 1);
+    tile(TILE_RANDOM, 8'h81, 4);
+    wait_cycles(3000);
+    res_hold_low = 1'b0;
+    wait_done("configuration");
+  endtask
+
+  task automatic run_malformed();
+    op_gap_percent = 10;
+    res_ready_percent = 90;
+    vary_packets = 1'b1;
+    garbage_headers = 1'b1;
+
+    // clean traffic first, with op_error low throughout
+    tile(TILE_RANDOM, 8'hFF, 2);
+    wait_done("malformed clean start");
+
+    for (int i = 0; i < 4; i++)
+      tile(TILE_RANDOM, (i % 2 == 0) ? 8'hFF : 8'h93, 2, 50, 50, 30);
+    wait_done("malformed");
+
+    reset_design(RESET_CYCLES);
+    tile(TILE_RANDOM, 8'hFF, 1);
+    wait_done("after malformed");
+  endtask
+
+  task automatic run_extreme();
+    tile(TILE_EXTREME, 8'hFF, KC_MAX, 90);
+    tile(TILE_EXTREME_RANDOM, 8'hFF, 1, 40);
+    wait_done("extreme");
+  endtask
+
+  // FINISH
+  function automatic void finish_run();
+    if (errors > MESSAGE_LIMIT)
+      $display("INFO %0d failures not printed", errors - MESSAGE_LIMIT);
+    $display("INFO test %s seed %0d cycles %0d operand beats %0d result beats %0d",
+             test_name, seed, cycle, op_beats_taken, res_beats_taken);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+      $error("testbench failed");
+    end
+    $finish;
+  endfunction
+
+  // MAIN
+  initial begin
+    rst_n = 1'b0;
+    op_valid = 1'b0;
+    op_data = '0;
+    res_ready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    errors = 0;
+    cycle = 0;
+    op_current_bad = 1'b0;
+    op_taken = 1'b0;
+    op_flush = 1'b0;
+    op_gap_percent = 0;
+    op_beats_taken = 0;
+    bad_header_percent = 0;
+    bad_headers_taken = 0;
+    error_seen = 1'b0;
+    res_ready_percent = 100;
+    res_hold_low = 1'b0;
+    res_taken = 1'b0;
+    res_stalled = 1'b0;
+    stalled_data = '0;
+    stalled_lane = '0;
+    stalled_last = 1'b0;
+    res_beats_taken = 0;
+    reset_request = POWER_UP_CYCLES;
+    sampled_rst_n = 1'b0;
+    reset_judged = 1'b0;
+    low_edges = 0;
+    release_edge = 0;
+    release_seen = 1'b0;
+    tile_serial = 0;
+    idle_cycles = 0;
+    pad_garbage = 1'b0;
+    vary_packets = 1'b0;
+    garbage_headers = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      beat_in_tile[lane] = 0;
+      tiles_received[lane] = 0;
+      lane_kc[lane] = KC_MAX;
+    end
+
+    test_name = "sustained";
+    void'($value$plusargs("test=%s", test_name));
+    seed = 1;
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    if (rng_state == 0)
+      rng_state = 64'd1;
+    bench_ready = 1'b1;
+
+    wait_cycles(POWER_UP_CYCLES + 1);
+
+    case (test_name)
+      "sustained": run_sustained();
+      "virus": run_virus();
+      "reset": run_reset();
+      "stall": run_stall();
+      "short": run_short();
+      "zeros": run_zeros();
+      "config": run_config();
+      "malformed": run_malformed();
+      "extreme": run_extreme();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finish_run();
+  end
+
+endmodule
