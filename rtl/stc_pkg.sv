@@ -33,7 +33,7 @@ package stc_pkg;
   localparam int READY_DELAY = 8;            // edges from rst_n sampled high to op_ready high
 
   // SCAN
-  localparam int LANE_CHAINS = 14;
+  localparam int LANE_CHAINS = 15;
   localparam int TOP_CHAINS = 5;
   localparam int SCAN_W = LANES * LANE_CHAINS + TOP_CHAINS;
 

@@ -34,3 +34,22 @@ reason = "scan flops are swapped in and chains stitched by location after placem
 
 [power]
 workload = "test=virus"
+
+# LANE PORT BUDGETS
+# The lane's own budgets: a spine register at the top and a lane pin register
+# each get about half of the 882 ps left after setup uncertainty.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
