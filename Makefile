@@ -1,0 +1,117 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := legalize-lane
+.DELETE_ON_ERROR:
+
+THREADS ?= 4
+PAIRS ?= $(shell sed -n 's/^`define STC_PAIRS //p' rtl/stc_pkg.sv)
+SWEEP_PAIRS := 12 16 20 24
+
+include tools/tools.mk
+-include flow/cluster.mk
+
+# CONTENT STAMPS
+# A stage reads the hashes of its inputs, not the inputs themselves. A hash file
+# is rewritten only when the content changes, so a touched file reruns nothing.
+STAMPS := build/stamps
+hashes = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
+
+$(STAMPS)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/setting/%: FORCE
+	@mkdir -p $(@D)
+	@echo '$($*)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+.PHONY: FORCE
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+LANE_RTL := $(call design_files,designs/stc_lane.json)
+CLUSTER_RTL := $(call design_files,designs/stc_cluster.json)
+LANE_SDC := constraints/stc_lane_func.sdc constraints/stc_lane_common.sdc
+CLUSTER_SDC := constraints/stc_cluster_func.sdc constraints/stc_cluster_common.sdc
+COMMON_TCL := flow/common/platform.tcl flow/common/constraints.tcl
+
+# SYNTHESIS
+build/lane/synth.v: $(call hashes,$(LANE_RTL) $(LANE_SDC) $(SYNTH_INPUTS) tools/tools.mk) $(STAMPS)/setting/PAIRS
+	@mkdir -p build/synth/lane build/lane
+	$(call synthesize,stc_lane,$(PAIRS),build/synth/lane,$@,constraints/stc_lane_func.sdc,$(LANE_RTL),) \
+	  2>&1 | tee build/synth/lane/synth.log
+
+build/synth/cluster/synth.v: $(call hashes,$(CLUSTER_RTL) $(CLUSTER_SDC) $(SYNTH_INPUTS) tools/tools.mk) $(STAMPS)/setting/PAIRS
+	@mkdir -p build/synth/cluster
+	$(call synthesize,stc_cluster,$(PAIRS),build/synth/cluster,$@,constraints/stc_cluster_func.sdc,$(CLUSTER_RTL),stc_lane) \
+	  2>&1 | tee build/synth/cluster/synth.log
+
+build/cluster/synth.v: build/synth/cluster/synth.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+build/synth/pairs_%/synth.v: $(call hashes,$(LANE_RTL) $(LANE_SDC) $(SYNTH_INPUTS) tools/tools.mk)
+	@mkdir -p $(@D)
+	$(call synthesize,stc_lane,$*,$(@D),$@,constraints/stc_lane_func.sdc,$(LANE_RTL),) \
+	  2>&1 | tee $(@D)/synth.log
+
+build/synth/pairs_%/counts.txt: $(call hashes,build/synth/pairs_%/synth.v flow/lane/count_cells.tcl flow/common/platform.tcl flow/common/lef.tcl)
+	NETLIST=$(@D)/synth.v $(call place_and_route,flow/lane/count_cells.tcl) 2>&1 | tee $(@D)/counts.log
+	grep '^pairs_count' $(@D)/counts.log | sed 's/^pairs_count/$*/' > $@
+
+build/synth/pairs.txt: $(foreach pairs,$(SWEEP_PAIRS),build/synth/pairs_$(pairs)/counts.txt)
+	cat $^ > $@
+
+.SECONDARY:
+
+synth-lane: build/lane/synth.v
+synth-cluster: build/cluster/synth.v
+synth-pairs: build/synth/pairs.txt
+
+# LANE FLOW
+lane_stage = mkdir -p build/lane/logs && $(call place_and_route,flow/lane/$(1).tcl) 2>&1 | tee build/lane/logs/$(1).log
+
+build/lane/floorplan.odb: $(call hashes,build/lane/synth.v flow/lane/floorplan.tcl $(COMMON_TCL) flow/common/lef.tcl $(LANE_SDC))
+	$(call lane_stage,floorplan)
+
+build/lane/pdn.odb: $(call hashes,build/lane/floorplan.odb flow/lane/pdn.tcl flow/common/platform.tcl)
+	$(call lane_stage,pdn)
+
+build/lane/scan_swap.odb: $(call hashes,build/lane/pdn.odb flow/lane/scan_swap.tcl flow/common/platform.tcl)
+	$(call lane_stage,scan_swap)
+
+build/lane/place.odb: $(call hashes,build/lane/scan_swap.odb flow/lane/place.tcl $(COMMON_TCL) $(LANE_SDC))
+	$(call lane_stage,place)
+
+build/lane/scan_stitch.odb: $(call hashes,build/lane/place.odb flow/lane/scan_stitch.tcl flow/common/platform.tcl)
+	$(call lane_stage,scan_stitch)
+
+build/lane/legalize.odb: $(call hashes,build/lane/scan_stitch.odb flow/lane/legalize.tcl $(COMMON_TCL) $(LANE_SDC))
+	$(call lane_stage,legalize)
+
+build/lane/ci_checks.pass: $(call hashes,build/lane/scan_stitch.odb flow/lane/ci_checks.tcl $(COMMON_TCL) $(LANE_SDC))
+	$(call lane_stage,ci_checks)
+	touch $@
+
+floorplan-lane: build/lane/floorplan.odb
+pdn-lane: build/lane/pdn.odb
+scan-swap-lane: build/lane/scan_swap.odb
+place-lane: build/lane/place.odb
+scan-stitch-lane: build/lane/scan_stitch.odb
+legalize-lane: build/lane/legalize.odb
+
+# CI
+# The lane runs through global placement and its stitched chains, then the
+# placed database and its constraints are checked.
+ci-flow: build/lane/ci_checks.pass
+
+clean-lane:
+	rm -rf build/lane/*.odb build/lane/*.def build/lane/logs build/lane/reports build/lane/*.pass
+
+.PHONY: synth-lane synth-cluster synth-pairs floorplan-lane pdn-lane scan-swap-lane place-lane \
+  scan-stitch-lane legalize-lane ci-flow clean-lane
+
+# EQUIVALENCE, EARLY SIGN-OFF AND CI
+include tools/equiv.mk
+include ci.mk

@@ -1,0 +1,66 @@
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/settings.tcl
+source $script_dir/kit.tcl
+set out $::env(CLUSTER_BUILD)
+
+read_lef $::env(LANE_LEF)
+read_db $out/floorplan.odb
+source $out/bumps.tcl
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set x0 [ord::dbu_to_microns [$core xMin]]
+set y0 [ord::dbu_to_microns [$core yMin]]
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# BUMP ROWS AND COLUMNS
+# Every bump row gets an M8 pair and every bump column an M9 pair, VDD first,
+# centred on the bump line, so each bump lands on a strap of its own net.
+set columns {}
+set rows {}
+foreach bump $bump_sites {
+  lassign $bump net x y
+  lappend columns $x
+  lappend rows $y
+}
+set columns [lsort -real -unique $columns]
+set rows [lsort -real -unique $rows]
+set pair_offset [expr {($bump_strap_width + $bump_strap_spacing) / 2.0}]
+set m9_offset [expr {[lindex $columns 0] - $x0 - $pair_offset}]
+set m8_offset [expr {[lindex $rows 0] - $y0 - $pair_offset}]
+
+# SPINE AND TOP GRID
+# The spine rails climb straight to M7 in stacked vias. Straps on M5 or M6 would
+# run into the lanes' blockages and be dropped.
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid top -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset 1.0 \
+  -extend_to_boundary
+add_pdn_stripe -grid top -layer M8 -width $bump_strap_width -spacing $bump_strap_spacing \
+  -pitch $bump_pitch -offset $m8_offset -extend_to_boundary
+add_pdn_stripe -grid top -layer M9 -width $bump_strap_width -spacing $bump_strap_spacing \
+  -pitch $bump_pitch -offset $m9_offset -extend_to_boundary
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $cut_pitch_m6_m7
+add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
+
+# LANES
+# The top's M7 straps cross each lane's M6 supply pins.
+define_pdn_grid -name lanes -macro -cells $lane_cell -grid_over_boundary
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch $cut_pitch_m6_m7
+
+pdngen
+
+# Every spine cell and every lane must reach both nets through the grid.
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $out/pdn.odb
+write_def $out/pdn.def
