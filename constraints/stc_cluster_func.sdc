@@ -4,3 +4,9 @@ set input_budget 360
 set output_budget 450
 
 source [file join [file dirname [info script]] stc_cluster_common.sdc]
+
+# SCAN OUTPUTS
+# scan_out carries chain data only while scan_en is high, and shift mode times
+# it against 10 ns. In functional mode the chip's test controller ignores these
+# pins, so only their setup check is dropped here and hold stays.
+set_false_path -setup -to [get_ports scan_out*]
