@@ -77,3 +77,18 @@ clean-cluster:
 
 .PHONY: views-lane floorplan-cluster pdn-cluster scan-swap-cluster place-cluster scan-stitch-cluster \
   legalize-cluster check-floorplan-lane check-floorplan-cluster clean-cluster
+
+# LAYOUT PICTURES
+# The open OpenROAD draws them offscreen, since the place-and-route tool draws none.
+picture_cmd = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/common/picture.tcl
+
+build/lane/reports/lane.png: build/lane/legalize.def flow/common/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_RESOLUTION=0.2 PICTURE_PNG=$@ $(picture_cmd) > build/lane/logs/picture.log 2>&1
+
+build/cluster/reports/cluster.png: build/cluster/place.def build/lane/views/stc_lane.lef flow/common/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_LEF=build/lane/views/stc_lane.lef PICTURE_RESOLUTION=0.8 PICTURE_PNG=$@ $(picture_cmd) > build/cluster/picture.log 2>&1
+
+pictures: build/lane/reports/lane.png build/cluster/reports/cluster.png
+.PHONY: pictures

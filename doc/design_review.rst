@@ -1,0 +1,211 @@
+=========================
+Turaco-STC design reviews
+=========================
+
+The architecture was reviewed against the requirements alone before any design
+work, and each fault below was shown on a worked case. The design carries every
+fix. A second review, done by
+reading the specification, found four more cases, listed after the first table.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Filling a chunk took longer than computing it. Activation packets went
+       to one lane at a time and 8 bitmap beats became 64 bitmap writes, so a
+       chunk filled in about 800 cycles against about 520 of compute, and a tile
+       took about 3,300 cycles against 2,200.
+     - high
+     - Activation beats rotate over the lanes. A bitmap beat goes ahead of each
+       eight value beats and is written beside them. Each DPG holds two rows,
+       which halves weight reads. The loader gets one slot in two, and each lane
+       has a four-beat input buffer. Fill is about 400 cycles.
+     - Reference model report (fill, compute and port share for each
+       ``PAIRS``), sustained run
+   * - R2
+     - Partial sums crossed the tile hand-over. The fastest DPG started tile
+       t+1 before the lane swapped buffers and added into finished results.
+       With short tiles (K = 64 at 60 to 75% zeros) the first sums of tile t+2
+       also read tile t before its drain.
+     - high
+     - Each partial sum carries its tile bit. A DPG starts a tile on a buffer
+       only when that buffer's drain has finished. The drain clears valid bits
+       as it reads.
+     - Short run (K = 64, 75% zeros, unequal rows), stall run (``res_ready``
+       low for 5,000 cycles)
+   * - R3
+     - An output with no matched pair (zero row or column, disjoint bitmaps)
+       returned the bank word of tile t-2, or an unknown word after reset.
+     - high
+     - The drain sends zero for an accumulator whose valid bit is clear.
+     - Zeros run, including the first two tiles after reset
+   * - R4
+     - The first bank map put rows m and m+4 in one word, so a row-major drain
+       needed 512 reads a tile. It took 97% of the tile at 50% zeros and 8,401
+       cycles against 8,192 with dense operands, so the power-virus run lost
+       its four accumulates a cycle.
+     - high
+     - Map changed to half = n[0], bank = {m[1:0], n[1] ^ m[2]},
+       word = {t, m[3:2], n[4:2]}. Forwarded sums skip their bank read. The drain
+       is budgeted at 60% of the tile.
+     - Sustained and virus runs check drain time and four accumulates a cycle,
+       bank assertion in ``stc_merge``
+   * - R5
+     - A configuration overtook data sent before it. K = 256 followed by K = 64
+       changed the lanes while they were on chunk 2, so a tile ended early or
+       never reached its count.
+     - high
+     - Configuration travels the spine in stream order and takes effect at a
+       tile start.
+     - Config run
+   * - R6
+     - Macro power was counted twice for IR. The kit's Liberty already gives
+       about 3 mW per clock pin (the regfile has two), so each macro counted 5.6
+       or 9.1 mW and a lane's macros about 100 mW instead of 36.5 mW.
+     - high
+     - Power and IR read copies of the macro views with the internal power
+       removed, and the fixed macro power is added to each instance.
+     - Power report of the virus run shows each macro at 2.5 or 3.0 mW
+   * - R7
+     - Synchronous reset missed flops behind closed clock gates. A spine stage
+       kept a valid beat through reset, and after reset every lane captured it
+       and returned a credit that the top never counted. Gated configuration
+       registers were never reset.
+     - medium
+     - The internal reset is ORed into every clock-gate enable.
+     - Reset run with every spine stage full, four-state reset simulation
+   * - R8
+     - At ``PAIRS`` = 24 the single-port line memories needed 384 slots per
+       chunk against 367 cycles of compute, so the scaled limit of 1,467 cycles
+       could not be met.
+     - medium
+     - Two rows per DPG bring the slots to 256 per chunk (70% at 24).
+       ``PAIRS`` stays 12 to 24.
+     - Reference model report for each ``PAIRS``
+   * - R9
+     - About 9,500 flops a lane did not fit four chains of 2,000, and the lane
+       is about 35,000 instances at ``PAIRS`` = 16, not 25,000.
+     - medium
+     - Chains of at most 1,600 flops, their number set from the trial
+       synthesis. The lane outline is derived from the trial synthesis.
+     - Cell count table of the trial synthesis for each ``PAIRS``, scan check
+       script
+   * - R10
+     - Four back-to-back regfile pairs stack to 112 um against an 88 um north
+       half of the lane.
+     - medium
+     - Two columns of two pairs (33.4 x 56 um) in the north half
+     - Floorplan check script, placed layout picture
+
+The review also recomputed and found sound the pin counts on the lane's spine
+edge and the top's edges, the tracks past the keep-out (about 460 wires against
+910), the top port budgets with registered ports, the macro read stage with its
+10% derate, and window underfill near 1%.
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Configuration took effect one tile early with short tiles. At K = 64,
+       with tile A computing and tile B already loaded, a configuration meant
+       for tile C was applied at B's start.
+     - high
+     - A configuration binds to the first chunk that follows it in the stream
+       and applies at the tile start on that chunk or later. A second
+       configuration holds the stream until the first is applied.
+     - Config run (K = 64 with A, B, configuration, C, and K = 128 with
+       ``res_ready`` held low)
+   * - C2
+     - The drain waited for a last partial sum that zero data never produces.
+       With padded column 31 and rows 0, 4, 8 and 12 all zero, DPG 0 never
+       emitted and the lane hung.
+     - high
+     - Every DPG sends exactly one end-of-tile marker per tile, with or without
+       a partial sum.
+     - Zeros run (that tile, then a normal tile)
+   * - C3
+     - Uneven row density costs about 6% of throughput, not 2%. Two rows hold
+       64 nonzeros with a deviation of 5.7, so a pass takes 256 cycles with a
+       deviation of about 23. The slowest of four DPGs runs 24 cycles over the
+       mean per pass, about 116 cycles a tile.
+     - medium
+     - The column queue (``COLQ``) is sized from the cycle model with
+       independently random rows, which chose eight entries. Its flops are
+       counted in the lane area and scan budgets.
+     - Reference model ``COLQ`` sweep, sustained run
+   * - C4
+     - The top's IR analysis had no fixed macro power, so about 292 mW of lane
+       macro power could be missing from it.
+     - high
+     - No change to the limits. The top counts each lane at its own run's
+       power, which includes the lane's 36.5 mW of macro power.
+     - Open until the first top IR run, which must show about 292 mW of lane
+       macro power, counted once
+
+
+Runs and checks
+===============
+
+The runs named above are runs of the testbench ``tb/stc_tb.sv``, chosen with
+``+test=NAME``. There are nine: ``sustained``, ``virus``, ``reset``, ``stall``,
+``short``, ``zeros``, ``config``, ``malformed`` and ``extreme``. The floorplan
+check script is ``flow/check_floorplan.tcl``, which holds both levels to the
+floorplan and scan rules. The placed lane is also checked by
+``flow/lane/ci_checks.tcl`` for its macros, supply pins, constraints and
+unconstrained endpoints.
+
+The covering runs made so far gave the results below. The other cases wait for
+their runs on the final netlists and the routed design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - ID
+     - Result
+     - Record
+   * - R1
+     - A chunk fills in 419 cycles against 699 of compute at ``PAIRS`` = 12
+       (418 against 527 at 16). The sustained run takes 2,837 cycles a tile
+       at 12 against a limit of 2,933.
+     - ``runs/model.rst``, sustained run
+   * - R4
+     - The drain takes 505 cycles in the model (18% to 29% of the tile) and at
+       most 482 cycles in the sustained run. In the virus run dense tiles at
+       K = 128 follow each other every 5,462 cycles against the ideal 5,461.
+     - ``runs/model.rst``, sustained and virus runs
+   * - R8
+     - The line port no longer limits any value, but fill does. ``PAIRS`` = 24
+       misses its limit (1,771 against 1,467 cycles), because the operand port
+       needs about 402 cycles to fill a chunk against 367 of compute.
+       ``PAIRS`` = 20 misses by 17 cycles with the model's ten-cycle credit
+       loop and passes (1,705 cycles) with the eight-cycle loop of the RTL.
+     - ``runs/model.rst``
+   * - R9
+     - The lane synthesizes to 70,959 to 78,856 cells and 22,592 to 23,024
+       flops over the legal ``PAIRS`` values, about three times the estimate.
+       ``PAIRS`` = 12 is used, with 15 chains of about 1,510 flops and a core
+       of about 126 x 253 um.
+     - ``runs/synth_pairs.rst``, ``runs/lane_place_first.rst``
+   * - C3
+     - ``COLQ`` = 8 gives a drift loss of 2.2% at ``PAIRS`` = 16, and two entries
+       fail the limit.
+     - ``runs/model.rst``

@@ -1,0 +1,238 @@
+============================
+Turaco-STC integration notes
+============================
+
+The cluster is delivered as one hard block, ``stc_cluster``, with the eight lanes
+inside it. It has one clock and keeps every signal pin within the spine band of
+its west and east edges. Signals route on M1 to M7. M8 and M9 carry only power,
+and the die connects to them at the bump sites.
+
+The outline follows from the lane, which is 128.736 x 255.420 um at
+``PAIRS`` = 12. The top floorplan writes these figures to
+``build/cluster/floorplan.rpt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value (um)
+   * - Outline
+     - 556.416 x 571.050
+   * - Spine
+     - y = 260.550 to 310.500 (49.95 tall)
+   * - Pin band, west and east edges
+     - y = 261.630 to 309.420
+   * - Channel between lanes
+     - 10.368
+
+Hand-off views
+==============
+
+No make target writes the hand-off views yet, because the design has not been
+routed. The table lists the views to be delivered and where the flow is to
+write them. None of them is committed. The cluster GDS is to hold the lanes'
+layout, merged from the lane GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - View
+     - Planned file
+     - Note
+   * - Lane GDS
+     - ``build/lane/final.gds``
+     - Routed lane
+   * - Lane abstract (LEF)
+     - ``build/lane/views/stc_lane.lef``
+     - Pins on M6 and below, supply pins on M6
+   * - Lane timing views (Liberty)
+     - ``build/lane/views/stc_lane_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - One corner per file, written from the routed lane
+   * - Cluster GDS
+     - ``build/cluster/final.gds``
+     - Lanes merged
+   * - Cluster LEF, Liberty, netlist and SPEF
+     - ``build/handoff/``
+     - Liberty at SS and FF, SPEF at both corners
+   * - Cluster SDC
+     - ``build/handoff/``
+     - ``func`` and ``shift`` modes
+   * - IR maps
+     - ``build/handoff/``
+     - Power-virus and sustained workloads, both levels
+
+The power-virus stimulus is the ``virus`` run of ``tb/stc_tb.sv`` (``+test=virus``).
+It sends three dense tiles at K = 128 and takes 17,696 cycles.
+
+The SDC files in ``constraints/`` read a procedure from the sign-off installation to
+place the port delays at the mean clock arrival. The hand-off SDC must therefore
+be written out with that value resolved, so that it reads without that procedure.
+
+
+Clock and reset
+===============
+
+``clk`` enters on the west edge. The cluster has one clock domain, uses the
+rising edge only, and has no generated or divided clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Mode
+     - Frequency
+     - Condition
+   * - ``func``
+     - 1.1 GHz
+     - ``scan_en`` = 0
+   * - ``shift``
+     - 100 MHz
+     - ``scan_en`` = 1, same ``clk`` pin
+
+The cluster's clock tree is inside the block, and its Liberty is to carry the
+insertion delay from the ``clk`` pin. The die's clock must fit within the 27 ps
+setup and 8 ps hold uncertainty that the cluster is closed with. The insertion
+delay at SS and FF and the skew at the port registers are not measured yet,
+because no clock tree has been built at either level.
+
+``rst_n`` is synchronous to ``clk`` and is timed as an ordinary input with the
+same budget as the operand port. The cluster has no reset synchronizer, so the
+die must release reset in step with ``clk``. Reset must be held low for at least
+eight cycles with the clock running. Counting the first edge that samples
+``rst_n`` high as edge 0, ``op_ready`` rises right after edge 8 and the first beat
+can be taken at edge 9.
+
+
+Port timing
+===========
+
+Port budgets count from the mean clock arrival at the cluster's port registers.
+Every port except ``clk`` and the scan ports is registered next to its pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Ports
+     - Mode
+     - Budget for the die
+   * - Inputs (``op_``, ``res_ready``, ``rst_n``)
+     - ``func``
+     - Up to 360 ps of the cycle before the pin
+   * - Outputs (``op_ready``, ``op_error``, ``res_``)
+     - ``func``
+     - Up to 450 ps of the cycle after the pin
+   * - All ports
+     - ``shift``
+     - 3,000 ps before inputs and after outputs
+
+The port budgets assume a ``BUFx2_ASAP7_75t_R`` driver on every input and a
+10 fF load on every output. In ``func`` the setup check to ``scan_out`` is
+dropped, because that port carries chain data only in ``shift``. Its hold check
+stays.
+
+
+Power
+=====
+
+The supply nets are ``VDD`` and ``VSS``. Bumps alternate ``VDD`` and ``VSS`` on a
+50 um grid centred on the spine, with no bump above the monitor keep-out. The
+cluster's M9 straps run on the bump columns and its M8 straps on the bump rows,
+one pair per column or row. The die's bumps connect to the M9 straps at the bump
+sites, which is where the IR analysis places its sources.
+
+The top floorplan writes the fed bump sites, with their nets and coordinates, to
+``build/cluster/bumps.tcl`` and their count to ``build/cluster/floorplan.rpt``.
+Every site of the grid is fed except the one under the keep-out, so 120 of the
+121 sites carry a bump.
+
+The static IR limit for the cluster is 1.8% at power-virus power, measured from
+the bumps to the lanes' supply pins. The lanes use 0.6% more inside, so the
+cluster as a whole stays within 2.4%, which is 3% at 1.25 times power-virus
+power. The die's own drop above the bumps is not part of this budget.
+
+The cluster's power under both workloads and its IR drop per rail are not
+measured yet, because the design has not been routed. The planned macro power
+is 292 mW for the cluster (36.5 mW a lane), and the rest of the power is not
+estimated yet.
+
+
+Monitor keep-out
+================
+
+A 25 x 25 um keep-out is reserved in the spine's west half for the die's voltage
+and thermal monitor. It is centred on the bump site nearest the middle of the
+spine's west half, and that site has no bump. The keep-out holds no cluster cell,
+and no cluster wire or strap uses M1 to M7 inside it. The cluster's M8 and M9
+straps pass over it. The monitor and its wiring belong to the die.
+
+In the cluster frame the keep-out spans x = 115.668 to 140.724 um and
+y = 272.970 to 298.080 um, snapped to the site and row grid. It takes the ``VSS``
+site at (128.208, 285.525) um.
+
+
+Scan
+====
+
+The cluster has full scan with mux-D scan flops. Each lane has ``LANE_CHAINS``
+(C) = 15 chains and the top has five, so ``scan_in`` and ``scan_out`` are
+8C + 5 = 125 bits wide, all on the west edge. Bit i*C + j is chain j of lane i,
+and bits 8C to 8C+4 are the top's chains. Each chain holds at most 1,600 flops,
+and the chains of a level are balanced within 5%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 20 35
+
+   * - Level
+     - Chains
+     - Flops
+     - Flops a chain
+   * - Lane (each of eight)
+     - 15
+     - 22,720
+     - 1,514 or 1,515
+   * - Top
+     - 5
+     - 6,931
+     - 1,386 or 1,387
+
+- Shift runs at 100 MHz with ``scan_en`` high. Every clock gate is open while
+  ``scan_en`` is high.
+- Capture uses ``clk`` with ``scan_en`` low.
+- The 104 macros are not on the chains and have no built-in self-test.
+- No test patterns are delivered with the block.
+
+
+Estimates
+=========
+
+The kit's SRAM and regfile views are typical-only. Timing through the macros uses
+them with a 10% derate at every corner, so every slack that involves a macro is
+an estimate. Power counts each macro at a fixed 2.5 mW (single-port) or 3.0 mW
+(regfile) at full rate, so every power and IR figure is an estimate too.
+
+
+Open items
+==========
+
+No sign-off run has been made at either level yet. Both levels have reached
+placement with ideal clocks and estimated wires, and the items below are open.
+
+- Clock tree, routing and extraction at both levels, with timing repair
+- Hold repair after the clock tree. The first lane placement
+  (``runs/lane_place_first.rst``) showed misses of up to 10 ps on the scan
+  inputs of the spine pin registers.
+- A transition limit on the lane outputs, which reached 354 ps of slew at the
+  port (``drn_data[63]``) in the first lane placement
+- A make target that writes the hand-off views
+- One full sign-off run at lane and top level with a pass at both
+- IR under the power virus on the routed, extracted top with all eight lanes,
+  including the check that the top carries about 292 mW of lane macro power,
+  counted once
+- Flat timing across the hierarchy
+- Sustained and power-virus runs on the final netlists
+- Scan shift through every chain and the four-state reset simulation
+- The hand-off SDC with the clock arrival resolved
