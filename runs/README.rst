@@ -1,0 +1,92 @@
+Runs
+====
+
+One row a run that decided something. Slack is at the SS corner with the SDC's
+uncertainty and derates. Runs at placement have ideal clocks and estimated
+wires, so their slack is an estimate, and the overflow column gives the global
+placement overflow there. The macro views are typical-only, so every figure
+that rests on them is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - ``model.rst``
+     - dc31a53
+     - lane model
+     - cycle model
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``synth_pairs.rst``
+     - 2156f88
+     - lane, PAIRS 12 to 24
+     - synthesis
+     - not timed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 17,269 at PAIRS 12
+   * - ``lane_place_first.rst``
+     - working tree
+     - lane, PAIRS 16
+     - legalization
+     - -27.2
+     - -256.6
+     - -5.5
+     - 0.100
+     - not run
+     - 19,337 (synthesis)
+   * - ``lane_place_repair.rst`` (before)
+     - working tree
+     - lane, PAIRS 12
+     - legalization
+     - -53.0
+     - -96.3
+     - not reported
+     - 0.099
+     - not run
+     - 17,172 (synthesis)
+   * - ``lane_place_repair.rst`` (after)
+     - 2156f88
+     - lane, PAIRS 12
+     - legalization
+     - +22.0
+     - 0.0
+     - not reported
+     - 0.098
+     - not run
+     - 17,269 cells, 61.2% utilization
+   * - ``cluster_place_first.rst`` (before)
+     - working tree
+     - cluster
+     - legalization
+     - -212.0
+     - -4,677.5
+     - +11.2
+     - not recorded
+     - not run
+     - not recorded
+   * - ``cluster_place_first.rst`` (after)
+     - 2156f88
+     - cluster
+     - legalization
+     - +8.3
+     - 0.0
+     - +6.6
+     - 0.099
+     - not run
+     - 4,866 top cells
