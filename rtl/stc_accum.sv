@@ -26,13 +26,13 @@ module stc_accum
   output logic [1:0]          tile_done       // pulse per tile buffer after the marker's write
 );
 
-  // An accumulator is keyed {bank, word, half}. Word bit 5 is the tile bit.
+  // FORWARD SELECT CODES
   localparam logic [1:0] SEL_READ = 2'd0;
   localparam logic [1:0] SEL_W1 = 2'd1;
   localparam logic [1:0] SEL_W2 = 2'd2;
   localparam logic [1:0] SEL_W3 = 2'd3;
 
-  logic [7:0]        a_key;
+  logic [7:0]        a_key;              // {bank, word, half}, word bit 5 is the tile bit
 
   logic              r_valid;
   logic              r_last;
@@ -45,15 +45,14 @@ module stc_accum
   logic              x_last;
   logic [7:0]        x_key;
   logic [PSUM_W-1:0] x_psum;
-  logic [1:0]        x_sel;
-  logic [ACC_W-1:0]  x_old;
+  logic              x_forward;          // take W, else x_base
+  logic [ACC_W-1:0]  x_base;             // bank half, W2, W3 or zero
 
   logic              w_valid;
   logic              w_last;
   logic [7:0]        w_key;
   logic [ACC_W-1:0]  w_sum;
   logic [ACC_W-1:0]  w2_sum;             // written one cycle ago
-  logic [ACC_W-1:0]  w3_sum;             // written two cycles ago
 
   logic [255:0]      valid_bits;
 
@@ -86,7 +85,13 @@ module stc_accum
     end
   end
 
-  // STAGE R: READ DATA
+  // STAGE R: READ DATA AND BASE SELECT
+  // The W2 and W3 sums already sit in the W and W2 registers while the sum is at R,
+  // so they are selected here with the bank data. X is left with the W forward and
+  // the add.
+  logic [63:0]      r_word_data;
+  logic [ACC_W-1:0] r_base;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       r_valid <= 1'b0;
@@ -112,12 +117,25 @@ module stc_accum
     end
   end
 
-  // STAGE X: FORWARD AND ADD
-  logic [63:0]      r_word_data;
-  logic [ACC_W-1:0] operand;
-
   assign r_word_data = bank_rdata[r_key[7]];
 
+  always_comb begin
+    case (r_sel)
+      SEL_W2: r_base = w_sum;
+      SEL_W3: r_base = w2_sum;
+      default: begin
+        if (!r_acc_valid) begin
+          r_base = '0;
+        end else if (r_key[0]) begin
+          r_base = r_word_data[63:32];
+        end else begin
+          r_base = r_word_data[31:0];
+        end
+      end
+    endcase
+  end
+
+  // STAGE X: FORWARD AND ADD
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       x_valid <= 1'b0;
@@ -131,23 +149,8 @@ module stc_accum
   always_ff @(posedge clk) begin
     x_key <= r_key;
     x_psum <= r_psum;
-    x_sel <= r_sel;
-    if (!r_acc_valid) begin
-      x_old <= '0;
-    end else if (r_key[0]) begin
-      x_old <= r_word_data[63:32];
-    end else begin
-      x_old <= r_word_data[31:0];
-    end
-  end
-
-  always_comb begin
-    case (x_sel)
-      SEL_W1:  operand = w_sum;
-      SEL_W2:  operand = w2_sum;
-      SEL_W3:  operand = w3_sum;
-      default: operand = x_old;
-    endcase
+    x_forward <= (r_sel == SEL_W1);
+    x_base <= r_base;
   end
 
   // STAGE W: BANK WRITE
@@ -163,9 +166,8 @@ module stc_accum
 
   always_ff @(posedge clk) begin
     w_key <= x_key;
-    w_sum <= operand + {{(ACC_W-PSUM_W){x_psum[PSUM_W-1]}}, x_psum};
+    w_sum <= (x_forward ? w_sum : x_base) + {{(ACC_W-PSUM_W){x_psum[PSUM_W-1]}}, x_psum};
     w2_sum <= w_sum;
-    w3_sum <= w2_sum;
   end
 
   assign bank_wen[0] = w_valid && !w_key[7];
@@ -174,30 +176,37 @@ module stc_accum
   assign bank_wdata = {w_sum, w_sum};
   assign bank_wmask = w_key[0] ? {{32{1'b1}}, {32{1'b0}}} : {{32{1'b0}}, {32{1'b1}}};
 
+  // DRAIN READ DATA
+  logic       dr_bank_read;
+  logic       clear_valid;
+  logic [6:0] clear_key;
+
+  always_ff @(posedge clk) begin
+    dr_bank_read <= dr_bank;
+    clear_key <= {dr_bank, dr_word};
+    dr_valid_bits <= {valid_bits[{dr_bank, dr_word, 1'b1}], valid_bits[{dr_bank, dr_word, 1'b0}]};
+  end
+
+  assign dr_data = bank_rdata[dr_bank_read];
+
   // VALID BITS
+  // The drain clears a word's bits one cycle after its grant to keep the grant off
+  // the 256 enable paths. No partial sum reaches a tile buffer while it drains.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      clear_valid <= 1'b0;
       valid_bits <= '0;
     end else begin
-      if (dr_gnt) begin
-        valid_bits[{dr_bank, dr_word, 1'b0}] <= 1'b0;
-        valid_bits[{dr_bank, dr_word, 1'b1}] <= 1'b0;
+      clear_valid <= dr_gnt;
+      if (clear_valid) begin
+        valid_bits[{clear_key, 1'b0}] <= 1'b0;
+        valid_bits[{clear_key, 1'b1}] <= 1'b0;
       end
       if (w_valid) begin
         valid_bits[w_key] <= 1'b1;
       end
     end
   end
-
-  // DRAIN READ DATA
-  logic dr_bank_read;
-
-  always_ff @(posedge clk) begin
-    dr_bank_read <= dr_bank;
-    dr_valid_bits <= {valid_bits[{dr_bank, dr_word, 1'b1}], valid_bits[{dr_bank, dr_word, 1'b0}]};
-  end
-
-  assign dr_data = bank_rdata[dr_bank_read];
 
   // TILE MARKER
   always_ff @(posedge clk) begin

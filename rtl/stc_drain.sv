@@ -101,6 +101,9 @@ module stc_drain
     end
   end
 
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(credit_pin && !granted && (credits == CREDIT_W'(DRN_CREDITS))));
+
   // READ RETURN
   logic       read_valid;
   logic       read_last;

@@ -20,8 +20,13 @@ module stc_encoder
   // count is registered with the beat and the select runs in the second stage.
 
   // ZERO DETECT AND PREFIX COUNT
-  logic [31:0]      nonzero;
-  logic [31:0][2:0] position;           // nonzero bytes below this one in its block
+  // Position of byte i is the count of nonzero bytes below it in its block. It is
+  // kept only as wide as its largest value so that no register holds a constant.
+  logic [31:0]           nonzero;
+  logic [3:0][7:1][2:0]  position;
+  logic [3:0]            position_1;
+  logic [3:0][3:2][1:0]  position_23;
+  logic [3:0][7:4][2:0]  position_47;
 
   always_comb begin
     for (int slot = 0; slot < 4; slot++) begin
@@ -29,21 +34,31 @@ module stc_encoder
       count = '0;
       for (int i = 0; i < 8; i++) begin
         nonzero[8*slot + i] = (act_data[64*slot + 8*i +: 8] != 8'd0);
-        position[8*slot + i] = count;
+        if (i > 0) begin
+          position[slot][i] = count;
+        end
         count = count + {2'b0, nonzero[8*slot + i]};
+      end
+      position_1[slot] = position[slot][1][0];
+      position_23[slot][2] = position[slot][2][1:0];
+      position_23[slot][3] = position[slot][3][1:0];
+      for (int i = 4; i < 8; i++) begin
+        position_47[slot][i] = position[slot][i];
       end
     end
   end
 
   // STAGE 1
-  logic             enc_valid;
-  logic             enc_last;
-  logic [255:0]     enc_data;
-  logic [31:0]      enc_nonzero;
-  logic [31:0][2:0] enc_position;
-  logic             enc_load;
-  logic             line_load;
-  logic             enc_gclk;
+  logic                  enc_valid;
+  logic                  enc_last;
+  logic [255:0]          enc_data;
+  logic [31:0]           enc_nonzero;
+  logic [3:0]            enc_position_1;
+  logic [3:0][3:2][1:0]  enc_position_23;
+  logic [3:0][7:4][2:0]  enc_position_47;
+  logic                  enc_load;
+  logic                  line_load;
+  logic                  enc_gclk;
 
   assign act_ready = !enc_valid || line_load;
   assign enc_load = act_valid && act_ready;
@@ -67,18 +82,30 @@ module stc_encoder
     enc_last <= act_last;
     enc_data <= act_data;
     enc_nonzero <= nonzero;
-    enc_position <= position;
+    enc_position_1 <= position_1;
+    enc_position_23 <= position_23;
+    enc_position_47 <= position_47;
   end
 
   // COMPACTION
-  logic [255:0] packed_data;
+  logic [255:0]         packed_data;
+  logic [3:0][7:1][2:0] stored_position;
 
   always_comb begin
     packed_data = '0;
     for (int slot = 0; slot < 4; slot++) begin
+      stored_position[slot][1] = {2'b0, enc_position_1[slot]};
+      stored_position[slot][2] = {1'b0, enc_position_23[slot][2]};
+      stored_position[slot][3] = {1'b0, enc_position_23[slot][3]};
+      for (int i = 4; i < 8; i++) begin
+        stored_position[slot][i] = enc_position_47[slot][i];
+      end
+      if (enc_nonzero[8*slot]) begin
+        packed_data[64*slot +: 8] = enc_data[64*slot +: 8];
+      end
       for (int j = 0; j < 8; j++) begin
-        for (int i = j; i < 8; i++) begin
-          if (enc_nonzero[8*slot + i] && (enc_position[8*slot + i] == 3'(j))) begin
+        for (int i = (j > 1) ? j : 1; i < 8; i++) begin
+          if (enc_nonzero[8*slot + i] && (stored_position[slot][i] == 3'(j))) begin
             packed_data[64*slot + 8*j +: 8] = packed_data[64*slot + 8*j +: 8] | enc_data[64*slot + 8*i +: 8];
           end
         end

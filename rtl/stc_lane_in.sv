@@ -92,6 +92,9 @@ module stc_lane_in
 
   assign pop = (act_valid && act_ready) || (wgt_valid && wgt_ready) || (cfg_valid && cfg_ready);
 
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(pin_valid && (count == 3'(SPN_BUF)) && !pop));
+
   // CREDIT RETURN
   always_ff @(posedge clk) begin
     if (!rst_n) begin
