@@ -35,7 +35,7 @@ module stc_lane_ctrl
   logic       pend_valid;
   logic [1:0] pend_kc;
   logic [3:0] pend_seq;           // first chunk it may apply to
-  logic       pend_open;          // no chunk has started filling since it was taken
+  logic       pend_open;          // its chunk has not started filling
 
   logic [3:0] cfg_seq;
   logic [3:0] pend_age;            // only the sign bit is read
@@ -99,12 +99,15 @@ module stc_lane_ctrl
       end
 
       // configuration beat
-      if (fill_busy || fill_done) begin
+      // The copy stays open until its own chunk starts filling. A beat taken while
+      // the previous chunk is still closing belongs to the next one, so a second
+      // beat right behind it must still replace it rather than wait.
+      if (fill_busy && !fill_done && (fill_seq == pend_seq)) begin
         pend_open <= 1'b0;
       end
       if (cfg_valid && cfg_ready) begin
         pend_valid <= 1'b1;
-        pend_open <= !(fill_busy || fill_done);
+        pend_open <= 1'b1;
         pend_kc <= cfg_kc;
         pend_seq <= cfg_seq;
       end
