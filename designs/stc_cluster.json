@@ -54,7 +54,8 @@
       "+test=zeros",
       "+test=config",
       "+test=malformed",
-      "+test=extreme"
+      "+test=extreme",
+      "+test=gate"
     ],
     "timescale": "1ns/1ps"
   },

@@ -54,7 +54,8 @@
       "+test=zeros",
       "+test=config",
       "+test=malformed",
-      "+test=extreme"
+      "+test=extreme",
+      "+test=gate"
     ],
     "instance": "dut.u_lane_0",
     "timescale": "1ns/1ps"

@@ -16,6 +16,7 @@ module stc_tb;
   localparam int MESSAGE_LIMIT = 20;
   localparam int TILE_PAIR_LIMIT = 35200;
   localparam int VIRUS_CYCLE_LIMIT = 20000;
+  localparam int DENSE_MARGIN_PERMILLE = 1;
   localparam byte MIN_VALUE = -128;
   localparam byte MAX_VALUE = 127;
 
@@ -29,6 +30,7 @@ module stc_tb;
     TILE_NO_WEIGHTS,
     TILE_EXTREME,
     TILE_EXTREME_RANDOM,
+    TILE_LONE_GROUP,
     TILE_CONFIG
   } tile_kind_t;
 
@@ -39,6 +41,7 @@ module stc_tb;
     logic [6:0] act_zero;                  // percent
     logic [6:0] wgt_zero;                  // percent
     logic [6:0] bad_headers;               // percent of headers preceded by a malformed one
+    logic [1:0] group;                     // lone group of lane 0, others follow by lane index
   } tile_request_t;
 
   // DESIGN PORTS
@@ -636,6 +639,18 @@ module stc_tb;
     end
   endfunction
 
+  // Only the first row of each pass in one group of each lane keeps its
+  // activations. The other groups pass the first columns without a partial sum
+  // while that group waits at the tile gate, and every group queues 65 outputs
+  // a tile (one a column and pass, plus the tile end), so the output queue head
+  // of each group moves on by one slot from tile to tile.
+  function automatic void keep_one_group(int group);
+    for (int lane = 0; lane < LANES; lane++)
+      for (int row = 0; row < ROWS; row++)
+        if (row % 4 != (lane + group) % 4 || (row / 4) % 2 == 1)
+          clear_row(lane, row);
+  endfunction
+
   function automatic void clear_row(int lane, int row);
     for (int k = 0; k < K_MAX; k++)
       act_values[lane][row][k] = 8'sd0;
@@ -731,6 +746,7 @@ module stc_tb;
         for (int column = 0; column < COLS; column++)
           clear_column(column);
       end
+      TILE_LONE_GROUP: keep_one_group(int'(request.group));
       default: ;
     endcase
 
@@ -740,7 +756,8 @@ module stc_tb;
 
   // SEQUENCING
   function automatic void tile(tile_kind_t kind, logic [7:0] lanes, int kc,
-                               int act_zero = 50, int wgt_zero = 50, int bad_headers = 0);
+                               int act_zero = 50, int wgt_zero = 50, int bad_headers = 0,
+                               int group = 0);
     tile_request_t request;
     request.kind = kind;
     request.lanes = lanes;
@@ -748,6 +765,7 @@ module stc_tb;
     request.act_zero = 7'(act_zero);
     request.wgt_zero = 7'(wgt_zero);
     request.bad_headers = 7'(bad_headers);
+    request.group = 2'(group);
     tile_requests.push_back(request);
   endfunction
 
@@ -875,6 +893,8 @@ module stc_tb;
     int kc = 2;
     int ideal;
     int spacing;
+    int span;
+    int steady;
     int drain;
 
     for (int i = 0; i < tiles; i++)
@@ -894,6 +914,18 @@ module stc_tb;
                          lane, i, spacing, ideal));
       end
       drain = max_of(drain, check_drain(lane, ideal));
+
+      // With no zeros every window is full and the groups cannot drift, and no
+      // bubble is allowed between chunks, so the steady tiles must run at four
+      // accumulates a cycle. The 0.1% margin covers the result port interleave.
+      steady = tile_last_cycle[lane].size() - 1;
+      if (steady < 1)
+        continue;
+      span = tile_last_cycle[lane][steady] - tile_last_cycle[lane][0];
+      if (longint'(1000) * span * PAIRS >
+          longint'(1000 + DENSE_MARGIN_PERMILLE) * steady * ROWS * COLS * CHUNK_K * kc)
+        fail($sformatf("lane %0d took %0d cycles for %0d dense tiles, more than %0d per mille over full rate",
+                       lane, span, steady, DENSE_MARGIN_PERMILLE));
     end
     $display("INFO longest drain %0d cycles against a tile of %0d", drain, ideal);
     if (cycle > VIRUS_CYCLE_LIMIT)
@@ -989,6 +1021,12 @@ module stc_tb;
     tile(TILE_RANDOM, 8'h25, 2, 60, 60);
     wait_done("configuration in flight");
 
+    // two settings with no chunk between them, the second one counts
+    configure(8'hFF, 3);
+    configure(8'hFF, 1);
+    tile(TILE_RANDOM, 8'hFF, 1);
+    wait_done("configuration replaced");
+
     // later tiles loaded ahead of their start while results are held back
     res_hold_low = 1'b1;
     configure(8'hFF, 2);
@@ -1019,6 +1057,21 @@ module stc_tb;
     reset_design(RESET_CYCLES);
     tile(TILE_RANDOM, 8'hFF, 1);
     wait_done("after malformed");
+  endtask
+
+  // Results drain slowly, so every tile from the third on waits at the tile
+  // gate. The lone group holds the oldest column in one queue slot while the
+  // other groups have already released it. Each group of each lane takes that
+  // role once for every slot of its output queue.
+  task automatic run_gate();
+    int lone_tiles = 16;
+    res_ready_percent = 50;
+    tile(TILE_RANDOM, 8'hFF, 1);
+    tile(TILE_RANDOM, 8'hFF, 1);
+    for (int i = 0; i < lone_tiles; i++)
+      tile(TILE_LONE_GROUP, 8'hFF, 1, 40, 40, 0, i + i / 4);
+    wait_done("tile gate");
+    check_tile_count(lone_tiles + 2);
   endtask
 
   task automatic run_extreme();
@@ -1107,6 +1160,7 @@ module stc_tb;
       "config": run_config();
       "malformed": run_malformed();
       "extreme": run_extreme();
+      "gate": run_gate();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
