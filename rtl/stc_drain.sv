@@ -101,7 +101,7 @@ module stc_drain
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(credit_pin && !granted && (credits == CREDIT_W'(DRN_CREDITS))));
 
   // READ RETURN

@@ -92,7 +92,7 @@ module stc_lane_in
 
   assign pop = (act_valid && act_ready) || (wgt_valid && wgt_ready) || (cfg_valid && cfg_ready);
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(pin_valid && (count == 3'(SPN_BUF)) && !pop));
 
   // CREDIT RETURN
