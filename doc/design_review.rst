@@ -130,7 +130,8 @@ Second review
      - high
      - A configuration binds to the first chunk that follows it in the stream
        and applies at the tile start on that chunk or later. A second
-       configuration holds the stream until the first is applied.
+       configuration replaces the first until that chunk starts filling, and
+       after that holds the stream until the first is applied.
      - Config run (K = 64 with A, B, configuration, C, and K = 128 with
        ``res_ready`` held low)
    * - C2
@@ -165,8 +166,11 @@ Runs and checks
 ===============
 
 The runs named above are runs of the testbench ``tb/stc_tb.sv``, chosen with
-``+test=NAME``. There are nine: ``sustained``, ``virus``, ``reset``, ``stall``,
-``short``, ``zeros``, ``config``, ``malformed`` and ``extreme``. The floorplan
+``+test=NAME``. There are ten: ``sustained``, ``virus``, ``reset``, ``stall``,
+``short``, ``zeros``, ``config``, ``malformed``, ``extreme`` and ``gate``. The
+``gate`` run makes each tile wait for the drain of its buffer while one group
+per lane holds the oldest weight column, which covers R2 and C3 at the queue's
+edges. The floorplan
 check script is ``flow/check_floorplan.tcl``, which holds both levels to the
 floorplan and scan rules. The placed lane is also checked by
 ``flow/lane/ci_checks.tcl`` for its macros, supply pins, constraints and

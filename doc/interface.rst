@@ -237,10 +237,13 @@ A lane holds one pending copy of the configuration besides the active one.
   chunk whose first beat follows the configuration beat in that lane's stream.
 - The pending setting is applied when a tile starts on that chunk or on a later
   one, and never in the middle of a tile.
-- While the pending copy is full, a second configuration beat waits at the head
-  of the lane's input buffer. Beats behind it wait too, the lane returns no
-  credits, the decoder stalls and ``op_ready`` falls. The stream holds and
-  nothing is lost.
+- A second configuration beat that arrives before the chunk of the first has
+  started filling replaces the pending copy, so the later setting wins. Waiting
+  there would stop the lane, because that chunk is queued behind the beat.
+- Once the chunk of the pending copy has started filling, a further
+  configuration beat waits at the head of the lane's input buffer until the
+  copy is applied. Beats behind it wait too, the lane returns no credits, the
+  decoder stalls and ``op_ready`` falls. The stream holds and nothing is lost.
 
 For example, with K = 64, tile A computing and tile B already loaded, a
 configuration that arrives next binds to tile C. A and B keep the old K and C
@@ -346,7 +349,7 @@ Spine, top to lane
   another.
 - The lane pulses ``spn_credit`` for one cycle for each beat popped from its
   buffer, at most one a cycle. A configuration beat is popped only when the
-  lane's pending copy is free.
+  lane's pending copy is free or its chunk has not started filling.
 - A beat therefore never reaches a full lane buffer.
 
 Drain, lane to top
@@ -435,7 +438,8 @@ resource, or states that the order is free.
        credits.
    * - Lane input buffer head
      - Configuration beat while the pending copy is full
-     - The beat waits at the head, and later beats wait behind it
+     - Before the copy's chunk starts filling, the beat replaces the copy.
+       After that, the beat waits at the head and later beats wait behind it
    * - Weight-column queue
      - A DPG ahead of the others by ``COLQ`` columns
      - The DPG waits until the slowest DPG frees the oldest column
