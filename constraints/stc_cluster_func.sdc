@@ -10,3 +10,9 @@ source [file join [file dirname [info script]] stc_cluster_common.sdc]
 # it against 10 ns. In functional mode the chip's test controller ignores these
 # pins, so only their setup check is dropped here and hold stays.
 set_false_path -setup -to [get_ports scan_out*]
+
+# SCAN INPUTS
+# scan_in reaches only the SI pins of the first chain flops in the lanes and the
+# top, which ignore it while scan_en is low. Its setup check is dropped here for
+# the same reason, hold stays, and shift mode times it against 10 ns.
+set_false_path -setup -from [get_ports scan_in*]

@@ -84,7 +84,7 @@ picture_cmd = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/
 
 build/lane/reports/lane.png: build/lane/legalize.def flow/common/picture.tcl
 	@mkdir -p $(@D)
-	PICTURE_DEF=$< PICTURE_RESOLUTION=0.2 PICTURE_PNG=$@ $(picture_cmd) > build/lane/logs/picture.log 2>&1
+	PICTURE_DEF=$< PICTURE_RESOLUTION=0.4 PICTURE_PNG=$@ $(picture_cmd) > build/lane/logs/picture.log 2>&1
 
 build/cluster/reports/cluster.png: build/cluster/place.def build/lane/views/stc_lane.lef flow/common/picture.tcl
 	@mkdir -p $(@D)
