@@ -89,4 +89,24 @@ that rests on them is an estimate.
      - +6.6
      - 0.099
      - not run
-     - 4,866 top cells
+     - 4,866 um2 top cells
+   * - ``ci_first.rst``
+     - 7788a7a
+     - lane, PAIRS 12
+     - legalization (CI)
+     - +37.8
+     - 0.0
+     - not reported
+     - 0.100
+     - not run
+     - 61.0% utilization
+   * - ``cluster_place_first.rst`` (scan_in)
+     - 7644a8a
+     - cluster
+     - legalization
+     - +5.4
+     - 0.0
+     - -2.9
+     - 0.099
+     - not run
+     - 4,864 top cells

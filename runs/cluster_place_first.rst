@@ -23,20 +23,32 @@ Report lines from ``build/cluster/reports/place_timing.rpt``::
   tns max 0.0
   worst slack min 6.6
 
-The worst setup path is now ``scan_in[117]`` to ``u_lane_7/scan_in[12]``, an
+The worst setup path was then ``scan_in[117]`` to ``u_lane_7/scan_in[12]``, an
 input timed in functional mode against its 360 ps budget, 819 ps at the lane
-pin.
+pin. After the lane RTL changes of 7788a7a the same path missed by 38.2 ps.
+``scan_in`` reaches only the SI pins of the first chain flops, which ignore it
+while ``scan_en`` is low, so its functional-mode setup check was dropped too
+(commit 7644a8a, ``make legalize-cluster THREADS=8`` in a fresh clone). The
+worst path is now the ``rst_n`` pin to the result lane register at the east
+edge, 835 ps against 841 ps required::
 
-========================= ================= ================
-Figure                    First run         2156f88
-========================= ================= ================
-Worst setup slack (SS)    -212.0 ps         +8.3 ps
-Total negative slack      -4,677.5 ps       0.0 ps
-Worst hold slack (SS)     +11.2 ps          +6.6 ps
-Global placement overflow not recorded      0.099
-Top cells placed          not recorded      24,323
-Die                       586.2 x 601.3 um  556.4 x 571.1 um
-========================= ================= ================
+  worst slack max 5.4
+  tns max 0.0
+  worst slack min -2.9
+
+The hold miss is the ``op_data`` pin register with an ideal clock and no hold
+repair yet.
+
+========================= ================= ================ ================
+Figure                    First run         2156f88          7644a8a
+========================= ================= ================ ================
+Worst setup slack (SS)    -212.0 ps         +8.3 ps          +5.4 ps
+Total negative slack      -4,677.5 ps       0.0 ps           0.0 ps
+Worst hold slack (SS)     +11.2 ps          +6.6 ps          -2.9 ps
+Global placement overflow not recorded      0.099            0.099
+Top cell area             not recorded      4,866 um2        4,864 um2
+Die                       586.2 x 601.3 um  556.4 x 571.1 um 555.1 x 570.0 um
+========================= ================= ================ ================
 
 The floorplan check passed 23 of 23 rules on the placed top and 13 of 13 on
 the lane (``make check-floorplan-cluster check-floorplan-lane``).
