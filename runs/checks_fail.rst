@@ -1,0 +1,48 @@
+Own checks seen to fail
+=======================
+
+Each check that the project writes was run once on a deliberately bad input and
+failed. These runs were made on the working tree while the checks were written;
+the bad inputs lived in ``build/`` and none is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 32
+
+   * - Check
+     - Bad input
+     - Result
+   * - ``flow/check_floorplan.tcl``, cluster
+     - a copy of the placed DEF with ``u_lane_5`` turned from MX to R0 and
+       ``op_data[0]`` moved to the east edge
+     - exit 1, two rules failed (lane orientation, port side)
+   * - ``flow/check_floorplan.tcl``, lane
+     - a copy of the lane floorplan DEF with ``u_value_1`` turned from MY to R0
+     - exit 1 on that macro's orientation
+   * - ``flow/lane/ci_checks.tcl``
+     - a copy of the stitched database with ``u_bank_0`` moved to the origin,
+       over other cells, and one scan flop's supply pin disconnected, then a
+       copy of the SDC whose clock names a port that does not exist and whose
+       outputs have no maximum delay
+     - exit 1 on the macro and supply-pin rules, and on the constraints and
+       unconstrained-endpoint rules
+   * - ``make eq-lane-broken``
+     - a copy of the placed lane netlist with the gate at the D pin of
+       ``u_lane_in.spn_credit`` replaced by its complement
+     - exit 1, not equivalent at port ``spn_credit``
+   * - ``model/test_model.py``
+     - the bank map without its XOR term, then the word address without the tile
+       bit
+     - exit 1 on the bank-conflict test, then on the bijection and drain-order
+       tests
+   * - ``model/stc_cycle.py --report``
+     - ``--colq 2``
+     - exit 1, 2,245 cycles a tile against 2,200 at PAIRS 16
+   * - ``tb/stc_tb.sv``
+     - a port-level stand-in of the cluster with ten switchable faults (flipped
+       result bit, early ``res_last``, early ``op_ready``, ignored configuration,
+       ``op_error`` not held, dropped beat, slow tiles, bad header taken, stale
+       value for an output without a match, results kept over reset)
+     - every fault failed at least one run
+
+The bench's mutant scores are in ``runs/ci_first.rst``.
