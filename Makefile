@@ -115,3 +115,4 @@ clean-lane:
 # EQUIVALENCE, EARLY SIGN-OFF AND CI
 include tools/equiv.mk
 include ci.mk
+include checks/checks.mk

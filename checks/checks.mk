@@ -1,0 +1,61 @@
+include tools/checks.mk
+
+CHECKS := build/checks
+checks_hashes = $(addprefix build/stamps/,$(addsuffix .sha256,$(1)))
+CHECK_MODELS := $(wildcard rtl/models/*.sv)
+CHECK_LANE_CHAINS = $(shell sed -n 's/.*localparam int LANE_CHAINS = \([0-9]*\);.*/\1/p' rtl/stc_pkg.sv)
+
+# RESET FROM UNKNOWN
+RESET_X_TB ?= checks/reset_x/reset_x_tb.sv
+RESET_X_WORK ?= $(CHECKS)/reset_x
+
+check-reset-x:
+	@mkdir -p $(RESET_X_WORK)
+	$(call simulate_rtl,reset_x_tb,checks/sequential_cells.sv $(CHECK_MODELS) $(CLUSTER_RTL) $(RESET_X_TB)) \
+	  2>&1 | tee $(RESET_X_WORK)/sim.log
+	grep -q '^reset_x: PASS' $(RESET_X_WORK)/sim.log
+
+# SLVT SHARE
+# The lane is counted on its final DEF once the flow writes one.
+SLVT_LIMIT ?= 32
+SLVT_LANE_DEF ?= $(if $(wildcard build/lane/final.def),build/lane/final.def,build/lane/legalize.def)
+SLVT_CLUSTER_DEF ?= build/cluster/place.def
+
+check-slvt: build/lane/legalize.odb build/cluster/place.odb
+	@status=0; \
+	  python3 checks/slvt/slvt_share.py --level lane --def $(SLVT_LANE_DEF) --limit $(SLVT_LIMIT) || status=1; \
+	  python3 checks/slvt/slvt_share.py --level cluster --def $(SLVT_CLUSTER_DEF) --limit $(SLVT_LIMIT) || status=1; \
+	  exit $$status
+
+# SCAN SHIFT OF THE LANE
+SCAN_LANE_DB ?= build/lane/legalize.odb
+SCAN_WORK ?= $(CHECKS)/scan_lane
+SCAN_NETLIST ?= $(CHECKS)/scan_lane/stc_lane.v
+
+$(CHECKS)/scan_lane/stc_lane.v: $(call checks_hashes,$(SCAN_LANE_DB) checks/scan_lane/write_netlist.tcl)
+	@mkdir -p $(@D)
+	SCAN_DB=$(SCAN_LANE_DB) SCAN_NETLIST=$@ $(call place_and_route,checks/scan_lane/write_netlist.tcl) \
+	  2>&1 | tee $(@D)/netlist.log
+
+$(SCAN_WORK)/chains.txt: $(SCAN_NETLIST) checks/scan_lane/trace_chains.py rtl/stc_pkg.sv
+	@mkdir -p $(@D)
+	python3 checks/scan_lane/trace_chains.py --netlist $(SCAN_NETLIST) --chains $(CHECK_LANE_CHAINS) --out $@ \
+	  2>&1 | tee $(SCAN_WORK)/trace.log
+
+# Run-time copies of the kit's combinational cell models, renamed for the LVT
+# and SLVT cells, which the kit models only in RVT.
+CHECK_CELL_SOURCE := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_CELL_FILES := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,R L SL,$(CHECKS)/cells/$(group)_$(vt).v))
+
+$(CHECKS)/cells/%.v:
+	@mkdir -p $(@D)
+	source=$$(ls $(CHECK_CELL_SOURCE)/asap7sc7p5t_$(firstword $(subst _, ,$*))_RVT_*.v) && \
+	  sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$(lastword $(subst _, ,$*))/g' $$source > $@
+
+check-scan-lane: $(SCAN_WORK)/chains.txt $(CHECK_CELL_FILES)
+	$(call simulate_gates,scan_lane_tb,$(CHECK_CELL_FILES) checks/sequential_cells.sv, \
+	  $(CHECK_MODELS) rtl/stc_pkg.sv $(SCAN_NETLIST) checks/scan_lane/scan_lane_tb.sv,+chains=$(SCAN_WORK)/chains.txt) \
+	  2>&1 | tee $(SCAN_WORK)/sim.log
+	grep -q '^scan_lane: PASS' $(SCAN_WORK)/sim.log
+
+.PHONY: check-reset-x check-slvt check-scan-lane
