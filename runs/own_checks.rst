@@ -4,7 +4,7 @@ Reset, SLVT and scan checks
 Three checks of our own cover what sign-off leaves out: a four-state reset
 simulation of the cluster RTL, the SLVT share of each placed level, and a shift
 simulation through every scan chain of the placed lane. They ran on commit
-dcf4355 with the new ``checks/`` files added, in a separate worktree with its
+dcf4355 with the ``checks/`` files of 19c8850 added, in a separate worktree with its
 own build folder, at four threads. The lane and the top were rebuilt there
 first (``make legalize-lane``, then the top through ``build/cluster/place.odb``).
 
