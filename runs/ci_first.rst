@@ -53,7 +53,12 @@ lane 90,  match window, loader take and write priority, drain reset   not yet an
 108, 109
 ========= =========================================================== ====================================
 
-What was not run: coverage (it passed at 90% lines and branches in an earlier
-run on the working tree, before the gate run), gate-level simulation and every
-layout check beyond the early ones. The lane survivors 90, 95, 96, 108 and 109
+Coverage was run separately at 678a214 (``signoff run
+signoff/stc_cluster.toml --only coverage``, 1 min 44 s)::
+
+  lines pass 100 % (at least 90), 1001 of 1001 covered
+  branches pass 100 % (at least 90), 375 of 375 covered
+
+What was not run: gate-level simulation and every layout check beyond the early
+ones. The lane survivors 90, 95, 96, 108 and 109
 still need tests of their own.
