@@ -55,7 +55,9 @@
       "+test=config",
       "+test=malformed",
       "+test=extreme",
-      "+test=gate"
+      "+test=gate",
+      "+test=midreset",
+      "+test=fill"
     ],
     "instance": "dut.u_lane_0",
     "timescale": "1ns/1ps"

@@ -84,9 +84,11 @@ one in two cycles need R of at most 8. A longer loop stretches the weight part o
 the fill to 18R cycles a chunk, and the fill stays below 512 cycles while R is at
 most 14.
 
-With the two spine stages of the RTL, R is about 8 cycles for the far lanes (2,
-3, 6 and 7) and shorter for the others. Four credits therefore carry one
-broadcast weight beat in two cycles.
+With the two spine stages of the RTL, R is 8 cycles for the far lanes (2, 3, 6
+and 7) and at most 7 for the near lanes (0, 1, 4 and 5), which skip one hop each
+way. Four credits therefore carry one broadcast weight beat in two cycles. The
+testbench holds lane 0 to this: a chunk's 104 beats into an idle lane 0 must pass
+within 104 x 7 / 4 = 182 cycles.
 
 Lane units
 ==========

@@ -17,6 +17,9 @@ module stc_tb;
   localparam int TILE_PAIR_LIMIT = 35200;
   localparam int VIRUS_CYCLE_LIMIT = 20000;
   localparam int DENSE_MARGIN_PERMILLE = 1;
+  localparam int CHUNK_LANE_BEATS = 32 + 72;  // one lane's activation and weight beats a chunk
+  localparam int NEAR_CREDIT_LOOP = 7;        // cycles, lanes 0, 1, 4 and 5
+  localparam int SPILL_BLOCK = 5;
   localparam byte MIN_VALUE = -128;
   localparam byte MAX_VALUE = 127;
 
@@ -31,6 +34,7 @@ module stc_tb;
     TILE_EXTREME,
     TILE_EXTREME_RANDOM,
     TILE_LONE_GROUP,
+    TILE_SPILL,
     TILE_CONFIG
   } tile_kind_t;
 
@@ -651,6 +655,23 @@ module stc_tb;
           clear_row(lane, row);
   endfunction
 
+  // Rows with m[2] clear hold MULTS + 1 activations in block 5 and the other
+  // rows one in block 0, over dense weights. Each window that finishes a
+  // block-5 output takes the whole next output as its spill, so a group leaves
+  // its next output already spent in every third cycle.
+  function automatic void spill_rows();
+    for (int lane = 0; lane < LANES; lane++)
+      for (int row = 0; row < ROWS; row++) begin
+        clear_row(lane, row);
+        for (int chunk = 0; chunk < KC_MAX; chunk++)
+          if ((row / 4) % 2 == 0)
+            for (int e = 0; e < MULTS + 1; e++)
+              act_values[lane][row][CHUNK_K * chunk + 8 * SPILL_BLOCK + e] = nonzero_value();
+          else
+            act_values[lane][row][CHUNK_K * chunk + random_below(8)] = nonzero_value();
+      end
+  endfunction
+
   function automatic void clear_row(int lane, int row);
     for (int k = 0; k < K_MAX; k++)
       act_values[lane][row][k] = 8'sd0;
@@ -747,6 +768,7 @@ module stc_tb;
           clear_column(column);
       end
       TILE_LONE_GROUP: keep_one_group(int'(request.group));
+      TILE_SPILL: spill_rows();
       default: ;
     endcase
 
@@ -807,6 +829,11 @@ module stc_tb;
 
   task automatic wait_results(int lane, int tiles);
     while (tiles_received[lane] < tiles)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_sent();
+    while (tile_requests.size() > 0 || op_queue.size() > 0 || op_valid)
       @(posedge clk);
   endtask
 
@@ -1074,6 +1101,55 @@ module stc_tb;
     check_tile_count(lone_tiles + 2);
   endtask
 
+  // Resets land while lane 0 computes the spill pattern, at three phases of
+  // its three-cycle window sequence, and once halfway through a drain of lane 0.
+  task automatic run_midreset();
+    for (int round = 0; round < 3; round++) begin
+      tile(TILE_SPILL, 8'h01, KC_MAX, 0, 0);
+      wait_sent();
+      wait_cycles(40 + round);
+      reset_design(RESET_CYCLES);
+      tile(TILE_RANDOM, 8'hFF, 1);
+      wait_done($sformatf("first tile after reset %0d in compute", round));
+    end
+
+    tile(TILE_RANDOM, 8'hFF, 1, 30, 30);
+    while (beat_in_tile[0] < TILE_BEATS / 2)
+      @(posedge clk);
+    reset_design(RESET_CYCLES);
+    tile(TILE_RANDOM, 8'hFF, KC_MAX);
+    wait_done("first tile after reset in drain");
+    if (tiles_received[0] != 4)
+      fail($sformatf("lane 0 returned %0d tiles across the resets, expected 4", tiles_received[0]));
+  endtask
+
+  // Lane 0 alone fills its first chunk while compute is idle, so every line
+  // write finds the memory port free and the lane takes beats as fast as its
+  // credits return. A near lane has a credit loop under the 8 cycles of a far
+  // one, so 104 beats must pass in 104 * 7 / 4 cycles. The two headers travel
+  // in the first credit round and need no allowance.
+  task automatic run_fill();
+    int base;
+    int first;
+    int span;
+    int limit;
+
+    base = op_beats_taken;
+    tile(TILE_RANDOM, 8'h01, KC_MAX, 70, 70);
+    while (op_beats_taken == base)
+      @(posedge clk);
+    first = cycle;
+    while (op_beats_taken < base + CHUNK_LANE_BEATS + 2)
+      @(posedge clk);
+    span = cycle - first;
+    limit = CHUNK_LANE_BEATS * NEAR_CREDIT_LOOP / 4;
+    $display("INFO lane 0 took its first chunk in %0d cycles, limit %0d", span, limit);
+    if (span > limit)
+      fail($sformatf("lane 0 took %0d cycles for %0d beats with compute idle, over %0d",
+                     span, CHUNK_LANE_BEATS, limit));
+    wait_done("fill");
+  endtask
+
   task automatic run_extreme();
     tile(TILE_EXTREME, 8'hFF, KC_MAX, 90);
     tile(TILE_EXTREME_RANDOM, 8'hFF, 1, 40);
@@ -1161,6 +1237,8 @@ module stc_tb;
       "malformed": run_malformed();
       "extreme": run_extreme();
       "gate": run_gate();
+      "midreset": run_midreset();
+      "fill": run_fill();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
