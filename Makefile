@@ -16,15 +16,17 @@ include tools/tools.mk
 STAMPS := build/stamps
 hashes = $(addprefix $(STAMPS)/,$(addsuffix .sha256,$(1)))
 
+# Each make writes its own temporary file, so two makes that share the build
+# folder can't move each other's half-written hash into place.
 $(STAMPS)/%.sha256: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && sha256sum $< > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(STAMPS)/setting/%: FORCE
 	@mkdir -p $(@D)
-	@echo '$($*)' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX) && echo '$($*)' > $$new && \
+	  if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 FORCE:
 .PHONY: FORCE
@@ -108,6 +110,8 @@ ci-flow: build/lane/ci_checks.pass
 
 clean-lane:
 	rm -rf build/lane/*.odb build/lane/*.def build/lane/logs build/lane/reports build/lane/*.pass
+
+include flow/lane.mk
 
 .PHONY: synth-lane synth-cluster synth-pairs floorplan-lane pdn-lane scan-swap-lane place-lane \
   scan-stitch-lane legalize-lane ci-flow clean-lane

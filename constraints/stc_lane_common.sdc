@@ -24,6 +24,11 @@ set_case_analysis $scan_enable [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
+# Lane outputs drive the channel wires to the spine registers. A transition
+# limit here keeps the slew at the lane pins inside the top's limit once that
+# wire is added.
+set_max_transition 100 [all_outputs]
+
 # SPINE, DRAIN AND SCAN PORTS
 # Both ends of every lane port are registers, so the delays count from the mean
 # clock arrival at the lane registers.

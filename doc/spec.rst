@@ -867,8 +867,9 @@ Power grid and IR
 =================
 
 ``VDD`` and ``VSS`` bumps alternate at 50 um pitch over the cluster, with no bump
-above the keep-out. They are modelled as source points on M9 straps at the bump
-sites. The top builds M9 and M8 straps on the bump rows and columns and M7
+above the keep-out. M9 is thin, so a bump is modelled by its pad, 16 um wide,
+which feeds the M9 strap of its own net at points 2 um apart along the pad. A
+single point a bump would overstate the drop near it. The top builds M9 and M8 straps on the bump rows and columns and M7
 straps over the lanes and the spine, and connects M7 to the lanes' M6 straps.
 The lane grid has M1 rails and M5 and M6 straps.
 

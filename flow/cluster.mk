@@ -3,7 +3,7 @@
 cluster_hashes = $(addprefix build/stamps/,$(addsuffix .sha256,$(1)))
 
 LANE_VIEWS := build/lane/views
-LANE_VIEW_SOURCE ?= build/lane/legalize.odb
+LANE_VIEW_SOURCE ?= build/lane/final.odb
 LANE_VIEW_SDC := $(wildcard constraints/stc_lane_*.sdc)
 CLUSTER_TCL := flow/cluster/settings.tcl flow/cluster/kit.tcl
 CLUSTER_SDC_FILES := $(wildcard constraints/stc_cluster_*.sdc)
@@ -92,3 +92,43 @@ build/cluster/reports/cluster.png: build/cluster/place.def build/lane/views/stc_
 
 pictures: build/lane/reports/lane.png build/cluster/reports/cluster.png
 .PHONY: pictures
+
+# CLOCK TREE, ROUTING AND FINAL DATABASE
+# These stages time SS and FF in one session, from the slow and fast lane views.
+CLUSTER_ROUTE_TCL := $(CLUSTER_TCL) flow/cluster/corners.tcl flow/common/constraints.tcl $(CLUSTER_SDC_FILES)
+
+build/cluster/cts.odb: $(call cluster_hashes,build/cluster/place.odb flow/cluster/cts.tcl tools/clock_tree.tcl $(CLUSTER_ROUTE_TCL) $(LANE_VIEW_FILES))
+	$(call cluster_stage,cts)
+
+build/cluster/route.odb: $(call cluster_hashes,build/cluster/cts.odb flow/cluster/route.tcl $(CLUSTER_ROUTE_TCL))
+	$(call cluster_stage,route)
+
+build/cluster/final.odb: $(call cluster_hashes,build/cluster/route.odb flow/cluster/final.tcl $(CLUSTER_ROUTE_TCL))
+	$(call cluster_stage,final)
+
+build/cluster/final.def: build/cluster/final.odb
+	test -f $@
+
+# The top GDS takes the cells from the kit and the lane from its own GDS.
+build/cluster/final.gds: build/cluster/final.def flow/cluster/stream.py $(LANE_VIEWS)/stc_lane.lef build/lane/final.gds
+	klayout -zz -r flow/cluster/stream.py -rd def_file=build/cluster/final.def -rd gds_file=$@ \
+	  -rd lane_lef=$(LANE_VIEWS)/stc_lane.lef -rd lane_gds=build/lane/final.gds \
+	  2>&1 | tee build/cluster/logs/stream.log
+
+# SUPPLY SOURCES
+# One source point a bump, on the M9 strap of its own net. The sign-off
+# configuration includes the committed copy, and its rebuilt check compares
+# that copy with this one.
+build/cluster/bump_sources.toml: build/cluster/bumps.tcl build/cluster/pdn.odb flow/cluster/bump_sources.py
+	python3 flow/cluster/bump_sources.py build/cluster/bumps.tcl build/cluster/pdn.def > $@
+
+signoff/stc_cluster.sources.toml: build/cluster/bump_sources.toml
+	cp $< $@
+
+cts-cluster: build/cluster/cts.odb
+route-cluster: build/cluster/route.odb
+final-cluster: build/cluster/final.odb
+gds-cluster: build/cluster/final.gds
+bump-sources: signoff/stc_cluster.sources.toml
+
+.PHONY: cts-cluster route-cluster final-cluster gds-cluster bump-sources

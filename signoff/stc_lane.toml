@@ -17,14 +17,20 @@ sdc = ["constraints/stc_lane_shift.sdc"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["rtl/models/fakeram_256x64.sv"]
+# run-time copy without its own power, which [power.macro_mw] replaces
+lib = "build/macros/fakeram_256x64.lib"
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["rtl/models/fakeram7_256x32.sv"]
+# run-time copy without its own power, which [power.macro_mw] replaces
+lib = "build/macros/fakeram7_256x32.lib"
 
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.sv"]
+# run-time copy without its own power, which [power.macro_mw] replaces
+lib = "build/macros/fakeregfile_64x64.lib"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -77,18 +77,23 @@ proc snap_up {value pitch} {
 }
 set track 0.048
 
+# Stacked macros are kept ten M4 tracks apart. Abutted, the M4 obstructions of
+# two macros and the pin wires at their corners stand closer than the wide-metal
+# spacing, which the router cannot mend.
+set stack_gap 0.48
+
 # Value macros stack two a side and end at the middle of the lane, flush with
 # the side edges. The space below them is the port band.
 set port_band 10.0
-set value_bottom [snap_up [expr {max($margin + $port_band, $core_middle - 2 * $value_height)}] $track]
-set value_upper [snap_up [expr {$value_bottom + $value_height}] $track]
+set value_bottom [snap_up [expr {max($margin + $port_band, $core_middle - 2 * $value_height - $stack_gap)}] $track]
+set value_upper [snap_up [expr {$value_bottom + $value_height + $stack_gap}] $track]
 set east_x [snap_down [expr {$core_right - $value_width}] $site_width]
 place_macro -macro_name [lindex $values 0] -location [list $core_left $value_bottom] -orientation MY
 place_macro -macro_name [lindex $values 1] -location [list $core_left $value_upper] -orientation MY
 place_macro -macro_name [lindex $values 2] -location [list $east_x $value_bottom] -orientation R0
 place_macro -macro_name [lindex $values 3] -location [list $east_x $value_upper] -orientation R0
 
-set bitmap_bottom [snap_up [expr {$value_upper + $value_height}] $track]
+set bitmap_bottom [snap_up [expr {$value_upper + $value_height + $stack_gap}] $track]
 set bitmap_x [snap_down [expr {$core_right - $bitmap_width}] $site_width]
 place_macro -macro_name [lindex $bitmaps 0] -location [list $bitmap_x $bitmap_bottom] -orientation R0
 
@@ -98,7 +103,7 @@ place_macro -macro_name [lindex $bitmaps 0] -location [list $bitmap_x $bitmap_bo
 # middle channel serves two pipelines and is twice as wide as the outer ones.
 set channel [expr {($core_width - 4 * $bank_width) / 4.0}]
 set bank_upper [snap_down [expr {$core_top - $bank_height}] $track]
-set bank_lower [snap_down [expr {$bank_upper - $bank_height}] $track]
+set bank_lower [snap_down [expr {$bank_upper - $bank_height - $stack_gap}] $track]
 foreach {column first} {0 0 1 4} {
   set west_x [snap_down [expr {$core_left + $channel + $column * (2 * $bank_width + 2 * $channel)}] $site_width]
   set east_x [expr {$west_x + $bank_width}]

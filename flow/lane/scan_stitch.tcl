@@ -79,21 +79,35 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [output_net $inst]
   }
 
-  # The scan output was tied low in RTL. Its tie cell goes, and the port
-  # takes the last flop.
+  # The RTL ties the scan output low through a tie cell and port buffers.
+  # Those cells and their nets go once nothing else uses them, and the port
+  # takes the last flop. A net left behind would keep the port's name in the
+  # DEF and give the port a second driver in a netlist written from it.
   set output_port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$output_port getNet]
-  if {$tied ne "NULL"} {
-    $output_port disconnect
+  $output_port disconnect
+  while {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+    set driver ""
+    set loads 0
     foreach pin [$tied getITerms] {
-      set driver [$pin getInst]
-      if {[string match TIE* [[$driver getMaster] getName]]} {
-        odb::dbInst_destroy $driver
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      } else {
+        incr loads
       }
     }
-    if {[llength [$tied getITerms]] == 0 && [llength [$tied getBTerms]] == 0} {
-      odb::dbNet_destroy $tied
+    if {$loads > 0 || $driver eq "" || ![regexp {^(BUF|HB|TIE)} [[$driver getMaster] getName]]} {
+      break
     }
+    set next "NULL"
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal]} {
+        set next [$pin getNet]
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tied
+    set tied $next
   }
   $output_port connect $previous
   lappend lengths $count
