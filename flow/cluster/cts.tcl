@@ -16,18 +16,38 @@ set_wire_rc -clock -layer M5
 # LANE INSERTION DELAY
 # The tree builder balances each lane clock pin against the top registers with
 # the lane's own tree delay added, as the view states it in its clock tree path
-# arcs. A view written from the placed lane states zero.
-proc view_insertion {lib_file} {
+# arcs. A routed lane's view gives that delay against the slew at its clk pin,
+# read here at the 40 ps that the tree's leaves come to.
+set lane_pin_slew 40.0
+proc view_insertion {lib_file slew} {
   set text [read [open $lib_file]]
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.]+)"\)} \
-      $text -> delay]} {
+  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([-0-9.,]+)"\)} \
+      $text -> template values]} {
     error "$lib_file: no clock tree path on the clock pin"
   }
-  return $delay
+  set values [split $values ,]
+  if {$template eq "scalar"} {
+    return [lindex $values 0]
+  }
+  set start [string first "lu_table_template($template)" $text]
+  if {$start < 0 || ![regexp -start $start {index_1\("([-0-9.,]+)"\)} $text -> index]} {
+    error "$lib_file: no index for template $template"
+  }
+  set index [split $index ,]
+  for {set i 1} {$i < [llength $index]} {incr i} {
+    set low [lindex $index [expr {$i - 1}]]
+    set high [lindex $index $i]
+    if {$slew <= $high} {
+      set fraction [expr {($slew - $low) / ($high - $low)}]
+      set before [lindex $values [expr {$i - 1}]]
+      return [expr {$before + $fraction * ([lindex $values $i] - $before)}]
+    }
+  }
+  return [lindex $values end]
 }
 set lane_insertion [dict create \
-  slow [view_insertion $::env(LANE_LIB)] \
-  fast [view_insertion [string map {_slow.lib _fast.lib} $::env(LANE_LIB)]]]
+  slow [view_insertion $::env(LANE_LIB) $lane_pin_slew] \
+  fast [view_insertion [string map {_slow.lib _fast.lib} $::env(LANE_LIB)] $lane_pin_slew]]
 puts "clock tree: lane view insertion delay $lane_insertion ps (slow, fast)"
 
 # TREE
@@ -92,11 +112,11 @@ puts [format "cluster clock tree, before repair: setup %.1f ps (TNS %.1f), hold 
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
 # REPAIR
-# Hold is padded 5 ps past zero at both corners, since extraction took 2 to
-# 4 ps off hold in the lane.
+# Hold is padded 12 ps past zero at both corners. With 5 ps, extraction left
+# a scan input of the result pin registers at 0.0 ps at FF.
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 12
 
 detailed_placement
 check_placement -verbose

@@ -30,7 +30,7 @@ puts [format "cluster global route: setup %.1f ps (TNS %.1f), hold %.1f ps" \
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 12
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 
