@@ -1,4 +1,4 @@
-include = "signoff/stc_cluster.limits.toml"
+include = ["signoff/stc_cluster.limits.toml", "signoff/stc_cluster.sources.toml"]
 design = "designs/stc_cluster.json"
 patience = 3
 
@@ -47,3 +47,8 @@ reason = "scan flops are swapped in and chains stitched by location after placem
 
 [power]
 workload = "test=virus"
+
+# The bump source points are generated from the floorplan and grid.
+[[rebuilt]]
+committed = "signoff/stc_cluster.sources.toml"
+built = "build/cluster/bump_sources.toml"
