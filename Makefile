@@ -120,3 +120,39 @@ include flow/lane.mk
 include tools/equiv.mk
 include ci.mk
 include checks/checks.mk
+
+# SIGN-OFF
+# Both levels from their sources to GDS, the lane's views, then the sign-off
+# command on the lane and on the top, then the own checks. Every step runs
+# whatever failed before it, and the summary lists each one.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_STEPS = lane-layout signoff-lane cluster-layout signoff-cluster $(OWN_CHECKS)
+SIGNOFF_LOGS := build/signoff/logs
+
+lane-layout: build/lane/final.gds $(MACRO_VIEWS)
+cluster-layout: build/cluster/final.gds build/cluster/bump_sources.toml $(LANE_VIEW_FILES)
+
+# Only a PASS verdict passes the step. OPEN exits 0 but is not signed off.
+signoff-lane:
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/stc_lane.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/stc_lane.verdict
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/stc_lane.verdict
+
+signoff-cluster:
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/stc_cluster.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/stc_cluster.verdict
+	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/stc_cluster.verdict
+
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=0; \
+	  for step in $(SIGNOFF_STEPS); do \
+	    start=$$(date +%s); \
+	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=PASS; \
+	    else result=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%-20s %s %5d s  %s\n' $$step $$result $$(( $$(date +%s) - start )) \
+	      "$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$step.log | tail -1)"; \
+	  done; \
+	  echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; test $$failed -eq 0
+
+.PHONY: lane-layout cluster-layout signoff-lane signoff-cluster signoff

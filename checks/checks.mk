@@ -1,6 +1,7 @@
 include tools/checks.mk
 
 CHECKS := build/checks
+OWN_CHECKS := check-reset-x check-slvt check-scan-lane
 checks_hashes = $(addprefix build/stamps/,$(addsuffix .sha256,$(1)))
 CHECK_MODELS := $(wildcard rtl/models/*.sv)
 CHECK_LANE_CHAINS = $(shell sed -n 's/.*localparam int LANE_CHAINS = \([0-9]*\);.*/\1/p' rtl/stc_pkg.sv)
@@ -16,10 +17,10 @@ check-reset-x:
 	grep -q '^reset_x: PASS' $(RESET_X_WORK)/sim.log
 
 # SLVT SHARE
-# The lane is counted on its final DEF once the flow writes one.
+# Each level is counted on its final DEF once the flow writes one.
 SLVT_LIMIT ?= 32
 SLVT_LANE_DEF ?= $(if $(wildcard build/lane/final.def),build/lane/final.def,build/lane/legalize.def)
-SLVT_CLUSTER_DEF ?= build/cluster/place.def
+SLVT_CLUSTER_DEF ?= $(if $(wildcard build/cluster/final.def),build/cluster/final.def,build/cluster/place.def)
 
 check-slvt: build/lane/legalize.odb build/cluster/place.odb
 	@status=0; \
@@ -28,7 +29,7 @@ check-slvt: build/lane/legalize.odb build/cluster/place.odb
 	  exit $$status
 
 # SCAN SHIFT OF THE LANE
-SCAN_LANE_DB ?= build/lane/legalize.odb
+SCAN_LANE_DB ?= $(if $(wildcard build/lane/final.odb),build/lane/final.odb,build/lane/legalize.odb)
 SCAN_WORK ?= $(CHECKS)/scan_lane
 SCAN_NETLIST ?= $(CHECKS)/scan_lane/stc_lane.v
 
