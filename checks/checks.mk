@@ -59,3 +59,4 @@ check-scan-lane: $(SCAN_WORK)/chains.txt $(CHECK_CELL_FILES)
 	grep -q '^scan_lane: PASS' $(SCAN_WORK)/sim.log
 
 .PHONY: check-reset-x check-slvt check-scan-lane
+include checks/flat_timing.mk

@@ -1,0 +1,39 @@
+# FLAT TIMING ACROSS THE HIERARCHY
+# Each session has one corner loaded and one thread. A session takes about
+# 4 GB, so fewer can be run side by side on a loaded machine.
+FLAT_WORK ?= $(CHECKS)/flat_timing
+FLAT_FUNC_SDC ?= constraints/stc_cluster_func.sdc
+FLAT_SHIFT_SDC ?= constraints/stc_cluster_shift.sdc
+FLAT_TOP_NETLIST ?= build/cluster/final.v
+FLAT_TOP_SPEF ?= build/cluster/final.spef
+FLAT_LANE_NETLIST ?= build/lane/final.v
+FLAT_LANE_SPEF ?= build/lane/final.spef
+FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
+FLAT_SIDE_BY_SIDE ?= 4
+
+check-flat-timing: override THREADS = 1
+check-flat-timing:
+	@mkdir -p $(FLAT_WORK)
+	@rm -f $(FLAT_WORK)/*.txt
+	@status=0; \
+	running=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  if [ $$running -ge $(FLAT_SIDE_BY_SIDE) ]; then wait -n || status=1; running=$$((running - 1)); fi; \
+	  mode=$${session%_*}; \
+	  sdc=$(FLAT_FUNC_SDC); \
+	  if [ $$mode = shift ]; then sdc=$(FLAT_SHIFT_SDC); fi; \
+	  FLAT_MODE=$$mode FLAT_CORNER=$${session#*_} FLAT_SDC=$$sdc FLAT_OUT=$(FLAT_WORK) \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	    FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF) \
+	    $(call place_and_route,checks/flat_timing/flat_timing.tcl) > $(FLAT_WORK)/$$session.log 2>&1 & \
+	  running=$$((running + 1)); \
+	done; \
+	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
+	for session in $(FLAT_SESSIONS); do \
+	  grep -h '^flat_timing .*: \(setup\|hold\|PASS\|FAIL\)' $(FLAT_WORK)/$$session.log || tail -3 $(FLAT_WORK)/$$session.log; \
+	  grep -q '^flat_timing .*: PASS$$' $(FLAT_WORK)/$$session.log || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "flat_timing: PASS"; else echo "flat_timing: FAIL"; fi; \
+	exit $$status
+
+.PHONY: check-flat-timing
