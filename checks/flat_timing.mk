@@ -36,4 +36,39 @@ check-flat-timing:
 	if [ $$status = 0 ]; then echo "flat_timing: PASS"; else echo "flat_timing: FAIL"; fi; \
 	exit $$status
 
-.PHONY: check-flat-timing
+# CLOCK TREE, INSERTION DELAY AND UTILIZATION
+CLOCK_WORK ?= $(CHECKS)/clock_tree
+CLOCK_TARGETS ?= doc/spec.rst
+CLOCK_LANE_DB ?= build/lane/final.odb
+CLOCK_LANE_SPEF ?= build/lane/final.spef
+CLOCK_CLUSTER_DB ?= build/cluster/final.odb
+CLOCK_CLUSTER_SPEF ?= build/cluster/final.spef
+CLOCK_LANE_VIEWS ?= build/lane/views
+CLOCK_SESSIONS := lane_slow lane_fast cluster_slow cluster_fast
+
+check-clock-tree: override THREADS = 1
+check-clock-tree:
+	@mkdir -p $(CLOCK_WORK)
+	@rm -f $(CLOCK_WORK)/*.txt $(CLOCK_WORK)/*.part
+	@pids=; \
+	for session in $(CLOCK_SESSIONS); do \
+	  level=$${session%_*}; \
+	  if [ $$level = lane ]; then \
+	    files="CLOCK_DB=$(CLOCK_LANE_DB) CLOCK_SPEF=$(CLOCK_LANE_SPEF) CLOCK_SDC=constraints/stc_lane_func.sdc"; \
+	  else \
+	    files="CLOCK_DB=$(CLOCK_CLUSTER_DB) CLOCK_SPEF=$(CLOCK_CLUSTER_SPEF) CLOCK_SDC=constraints/stc_cluster_func.sdc"; \
+	  fi; \
+	  env $$files CLOCK_LEVEL=$$level CLOCK_CORNER=$${session#*_} CLOCK_OUT=$(CLOCK_WORK) \
+	    CLOCK_LANE_VIEW=$(CLOCK_LANE_VIEWS)/stc_lane_$${session#*_}.lib \
+	    $(call place_and_route,checks/clock_tree/clock_tree.tcl) > $(CLOCK_WORK)/$$session.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for session in $(CLOCK_SESSIONS); do \
+	  test -s $(CLOCK_WORK)/$$session.txt || { tail -3 $(CLOCK_WORK)/$$session.log; status=1; }; \
+	done; \
+	python3 checks/clock_tree/judge.py --figures $(CLOCK_WORK) --targets $(CLOCK_TARGETS) || status=1; \
+	exit $$status
+
+.PHONY: check-flat-timing check-clock-tree

@@ -492,6 +492,49 @@ rate change.
 Both modes are timed for setup and hold at SS (0.63 V, 100 C) and for hold at
 FF, with 5% OCV on cells and nets and 10% on the macros' typical-only views.
 
+Clock tree targets
+------------------
+
+Each level has its own tree, built with a 25 ps skew bound on estimated wires.
+The top balances every lane ``clk`` pin so that the pin arrival plus the lane's
+own tree, as the lane view states it, meets the mean arrival at the top
+registers. Latency is taken at each register clock pin as the mean of early and
+late arrival, which is the reference of the port budgets. Macros, clock gates
+and lanes are not counted as registers, and skew is the spread of the latency
+over the registers of a level. Utilization is the standard-cell area, taps
+included and fillers left out, over the core area less the macros in the lane
+and less the lanes at the top. Because the top's channels, margins and keep-out
+hold no rows, it is also taken over the row area, and both figures are held to
+the limit. The routed levels must meet these targets at SS and FF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Figure
+     - Limit
+     - Derivation
+   * - Register skew
+     - 27 ps
+     - The tree is built to 25 ps on estimated wires, and extraction may add
+       2 ps before the spread exceeds the setup uncertainty.
+   * - Lane arrival against the top registers
+     - ±8 ps
+     - An offset moves hold from one side of each lane port path to the other,
+       and both the lane and flat timing hold 8 ps of hold uncertainty there.
+   * - Lane view against the routed lane
+     - ±8 ps
+     - The top is balanced by the view, so a view off the lane's mean register
+       latency by more than the hold uncertainty hides an offset of that size.
+   * - Utilization
+     - 70%
+     - At least 30% of the free rows stay open for hold and ECO buffers after
+       routing.
+
+Insertion delay has no limit of its own. It counts through the two lane rows
+above and through flat timing of the whole cluster, which is run per corner and
+mode with every lane netlist and its parasitics in place.
+
 
 Reset
 =====
