@@ -110,3 +110,13 @@ that rests on them is an estimate.
      - 0.099
      - not run
      - 4,864 top cells
+   * - ``flat_timing.rst``
+     - eed2984 working tree, checks 2919a65
+     - cluster, flat
+     - routed, extracted
+     - +18.9
+     - 0.0
+     - -0.0 (FF)
+     - not recorded
+     - not run
+     - 15,948 um2 a lane, 4,679 um2 top cells
