@@ -43,6 +43,14 @@ if {![llength $lanes]} {
   error "flat_timing $mode $corner: no stc_lane instance in the top netlist"
 }
 
+# A lane that the lane netlist does not define is linked as an empty box, and
+# its paths would then pass untimed.
+foreach lane $lanes {
+  if {![llength [get_cells -quiet $lane/*]]} {
+    error "flat_timing $mode $corner: $lane has no cells, so stc_lane was not read"
+  }
+}
+
 # PARASITICS
 read_spef [dict get $input_files top_spef]
 foreach lane $lanes {
