@@ -5,7 +5,8 @@ The two checks ``make check-flat-timing`` and ``make check-clock-tree`` ran on
 the first routed lane and top, built from the working tree of eed2984 with the
 clock tree, routing and final stages, and copied into a separate build folder.
 The lane views that the top was built on were written from the routed lane.
-The scripts are those of 2919a65. Every slack rests on the typical-only macro
+The scripts are those of 2919a65, and the empty-lane guard came in with
+4e7c303. Every slack rests on the typical-only macro
 views, so every slack below is an estimate.
 
 Both checks fail on these databases. Flat timing misses hold at FF by less
@@ -182,6 +183,12 @@ the reason intended, besides the misses above.
        FLAT_WORK=build/checks/flat_timing_850ps``
      - exit 2. ``func`` setup at SS is -40.12 ps (TNS -5,384.2 ps) in
        ``u_lane_4/g_dpg[3].u_dpg.ps_data[19]``, which has +18.9 ps at 909 ps.
+   * - ``make check-flat-timing
+       FLAT_LANE_NETLIST=tests/cases/flat_timing/no_lane_module.v
+       FLAT_WORK=build/checks/flat_timing_no_lane``
+     - exit 2 in 4 s. Every session stops with ``u_lane_0 has no cells, so
+       stc_lane was not read``, where the lanes would otherwise have linked as
+       empty boxes and gone untimed.
    * - ``make check-clock-tree CLOCK_TARGETS=tests/cases/clock_tree/tight_skew.rst
        CLOCK_WORK=build/checks/clock_tree_tight``
      - exit 2, 12 of 40 figures miss. All four skew figures fail against
