@@ -504,8 +504,8 @@ and lanes are not counted as registers, and skew is the spread of the latency
 over the registers of a level. Utilization is the standard-cell area, taps
 included and fillers left out, over the core area less the macros in the lane
 and less the lanes at the top. Because the top's channels, margins and keep-out
-hold no rows, it is also taken over the row area, and both figures are held to
-the limit. The routed levels must meet these targets at SS and FF.
+hold no rows, utilization is also taken over the row area, and both figures are
+held to the limit. The routed levels must meet these targets at SS and FF.
 
 .. list-table::
    :header-rows: 1
