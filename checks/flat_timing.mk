@@ -9,7 +9,7 @@ FLAT_TOP_SPEF ?= build/cluster/final.spef
 FLAT_LANE_NETLIST ?= build/lane/final.v
 FLAT_LANE_SPEF ?= build/lane/final.spef
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
-FLAT_SIDE_BY_SIDE ?= 4
+FLAT_SIDE_BY_SIDE ?= 2
 
 check-flat-timing: override THREADS = 1
 check-flat-timing:
