@@ -54,7 +54,9 @@ puts "clock tree: lane view insertion delay $lane_insertion ps (slow, fast)"
 # The spine runs 550 um from the clk pin at the west edge, so the root buffer
 # is strong and the leaves are kept small, as in the lane.
 set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_skew_limit 25
+# Extraction added about 6 ps to the 25 ps that the builder was held to, past
+# the 27 ps register skew target, so the top's bound is 20 ps.
+set clock_skew_limit 20
 set clock_sink_slew 60
 set clock_tree_options [list -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_size 24 -sink_clustering_max_diameter 20]
