@@ -156,3 +156,30 @@ signoff:
 	  echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; test $$failed -eq 0
 
 .PHONY: lane-layout cluster-layout signoff-lane signoff-cluster signoff
+
+# HAND-OFF
+# The views that chip integration takes: GDS, netlist and SPEF of each level,
+# the lane's LEF and Liberty, and an SDC for each level, mode and corner with
+# the clock arrivals written out as numbers.
+HANDOFF := build/handoff
+HANDOFF_SDC := $(foreach level,lane cluster,$(foreach mode,func shift,$(foreach corner,slow fast, \
+  $(HANDOFF)/stc_$(level)_$(mode)_$(corner).sdc)))
+
+$(HANDOFF)/stc_%.sdc: lane-layout cluster-layout flow/handoff_sdc.tcl
+	@mkdir -p $(@D)/logs
+	level=$(word 1,$(subst _, ,$*)) mode=$(word 2,$(subst _, ,$*)) corner=$(word 3,$(subst _, ,$*)); \
+	  HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode CORNER=$$corner HANDOFF_SDC=$@ \
+	  $(call place_and_route,flow/handoff_sdc.tcl) > $(@D)/logs/stc_$*.log 2>&1 || { tail -5 $(@D)/logs/stc_$*.log; exit 1; }
+
+handoff: lane-layout cluster-layout $(HANDOFF_SDC)
+	cp build/lane/final.gds $(HANDOFF)/stc_lane.gds
+	cp build/lane/final.v $(HANDOFF)/stc_lane.v
+	cp build/lane/final.spef $(HANDOFF)/stc_lane.spef
+	cp $(LANE_VIEWS)/stc_lane.lef $(HANDOFF)/stc_lane.lef
+	cp $(foreach corner,slow typical fast,$(LANE_VIEWS)/stc_lane_$(corner).lib) $(HANDOFF)/
+	cp build/cluster/final.gds $(HANDOFF)/stc_cluster.gds
+	cp build/cluster/final.v $(HANDOFF)/stc_cluster.v
+	cp build/cluster/final.spef $(HANDOFF)/stc_cluster.spef
+	ls -l $(HANDOFF)
+
+.PHONY: handoff

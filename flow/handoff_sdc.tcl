@@ -1,0 +1,26 @@
+set script_dir [file dirname [file normalize [info script]]]
+source $script_dir/cluster/kit.tcl
+set level $::env(HANDOFF_LEVEL)
+set mode $::env(HANDOFF_MODE)
+
+if {$level eq "lane"} {
+  foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_64x64} {
+    read_lef $platform_dir/lef/$macro.lef
+    read_liberty $platform_dir/lib/NLDM/$macro.lib
+  }
+} else {
+  read_lef build/lane/views/stc_lane.lef
+  read_liberty build/lane/views/stc_lane_$corner.lib
+}
+read_db build/$level/final.odb
+read_spef build/$level/final.spef
+
+# ARRIVALS AS NUMBERS
+# The port budgets count from the mean clock arrival at the registers. It is
+# taken on the extracted tree of this corner and written out, so the hand-off
+# SDC needs nothing but a timer.
+set ::clock_tree_built 1
+set sdc_file constraints/stc_${level}_$mode.sdc
+source $script_dir/common/constraints.tcl
+set_propagated_clock [all_clocks]
+write_sdc -digits 3 $::env(HANDOFF_SDC)
