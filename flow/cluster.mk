@@ -90,8 +90,18 @@ build/cluster/reports/cluster.png: build/cluster/place.def build/lane/views/stc_
 	@mkdir -p $(@D)
 	PICTURE_DEF=$< PICTURE_LEF=build/lane/views/stc_lane.lef PICTURE_RESOLUTION=0.8 PICTURE_PNG=$@ $(picture_cmd) > build/cluster/picture.log 2>&1
 
+build/lane/reports/lane_final.png: build/lane/final.def flow/common/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_RESOLUTION=0.2 PICTURE_PNG=$@ $(picture_cmd) > build/lane/logs/picture_final.log 2>&1
+
+build/cluster/reports/cluster_final.png: build/cluster/final.def build/lane/views/stc_lane.lef flow/common/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_LEF=build/lane/views/stc_lane.lef PICTURE_RESOLUTION=0.8 PICTURE_PNG=$@ $(picture_cmd) \
+	  > build/cluster/logs/picture_final.log 2>&1
+
 pictures: build/lane/reports/lane.png build/cluster/reports/cluster.png
-.PHONY: pictures
+final-pictures: build/lane/reports/lane_final.png build/cluster/reports/cluster_final.png
+.PHONY: pictures final-pictures
 
 # CLOCK TREE, ROUTING AND FINAL DATABASE
 # These stages time SS and FF in one session, from the slow and fast lane views.
