@@ -5,10 +5,10 @@
 EARLY_LANE_INPUT ?= build/lane/legalize.def
 EARLY_CLUSTER_INPUT ?= build/cluster/synth.v
 
-early-lane: build/lane/legalize.odb
+early-lane: build/lane/legalize.odb $(MACRO_VIEWS)
 	signoff run signoff/stc_lane.toml --early $(EARLY_LANE_INPUT) --out build/ci/early_lane
 
-early-cluster: $(EARLY_CLUSTER_INPUT)
+early-cluster: $(EARLY_CLUSTER_INPUT) $(MACRO_VIEWS)
 	signoff run signoff/stc_cluster.toml --early $(EARLY_CLUSTER_INPUT) --out build/ci/early_cluster
 
 # CI
@@ -34,10 +34,10 @@ ci-layout:
 ci-lane:
 	@$(call ci_step,model-tests,python3 model/test_model.py)
 	@$(call ci_step,cycle-model,python3 model/stc_cycle.py --report --pairs $(PAIRS))
-	@$(call ci_step,signoff-lane,signoff run signoff/stc_lane.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI)/signoff_lane)
+	@$(call ci_step,signoff-lane,$(MAKE) --no-print-directory macro-views && signoff run signoff/stc_lane.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI)/signoff_lane)
 
 ci-cluster:
-	@$(call ci_step,signoff-cluster,signoff run signoff/stc_cluster.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI)/signoff_cluster)
+	@$(call ci_step,signoff-cluster,$(MAKE) --no-print-directory macro-views && signoff run signoff/stc_cluster.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI)/signoff_cluster)
 	@$(call ci_step,early-cluster,$(MAKE) --no-print-directory early-cluster)
 
 ci:

@@ -32,12 +32,13 @@ gds-lane: build/lane/final.gds
 
 # MACRO POWER VIEWS
 # Run-time copies of the macro views without their own power, for the power
-# and IR checks of both levels.
+# and IR checks of both levels. CI makes them from parallel steps, so each
+# copy is written aside and moved into place.
 MACRO_VIEWS := $(foreach macro,fakeram_256x64 fakeram7_256x32 fakeregfile_64x64,build/macros/$(macro).lib)
 
 build/macros/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib flow/power/macro_views.py
 	@mkdir -p $(@D)
-	python3 flow/power/macro_views.py $< $@
+	tmp=$$(mktemp $@.XXXXXX) && python3 flow/power/macro_views.py $< $$tmp && mv $$tmp $@
 
 macro-views: $(MACRO_VIEWS)
 .PHONY: macro-views
