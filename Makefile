@@ -159,8 +159,8 @@ signoff:
 
 # HAND-OFF
 # The views that chip integration takes: GDS, netlist and SPEF of each level,
-# the lane's LEF and Liberty, and an SDC for each level, mode and corner with
-# the clock arrivals written out as numbers.
+# LEF and Liberty of each level, and an SDC for each level, mode and corner
+# with the clock arrivals written out as numbers.
 HANDOFF := build/handoff
 HANDOFF_SDC := $(foreach level,lane cluster,$(foreach mode,func shift,$(foreach corner,slow fast, \
   $(HANDOFF)/stc_$(level)_$(mode)_$(corner).sdc)))
@@ -171,7 +171,13 @@ $(HANDOFF)/stc_%.sdc: lane-layout cluster-layout flow/handoff_sdc.tcl
 	  HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode CORNER=$$corner HANDOFF_SDC=$@ \
 	  $(call place_and_route,flow/handoff_sdc.tcl) > $(@D)/logs/stc_$*.log 2>&1 || { tail -5 $(@D)/logs/stc_$*.log; exit 1; }
 
-handoff: lane-layout cluster-layout $(HANDOFF_SDC)
+# The cluster's own views, one corner a session.
+$(HANDOFF)/stc_cluster_%.lib: cluster-layout flow/cluster/views.tcl
+	@mkdir -p $(@D)/logs
+	CLUSTER_VIEWS=$(HANDOFF) CLUSTER_DB=build/cluster/final.odb LANE_LEF=$(LANE_VIEWS)/stc_lane.lef CORNER=$* \
+	  $(call place_and_route,flow/cluster/views.tcl) > $(@D)/logs/views_$*.log 2>&1 || { tail -5 $(@D)/logs/views_$*.log; exit 1; }
+
+handoff: lane-layout cluster-layout $(HANDOFF_SDC) $(foreach corner,slow typical fast,$(HANDOFF)/stc_cluster_$(corner).lib)
 	cp build/lane/final.gds $(HANDOFF)/stc_lane.gds
 	cp build/lane/final.v $(HANDOFF)/stc_lane.v
 	cp build/lane/final.spef $(HANDOFF)/stc_lane.spef
