@@ -7,7 +7,7 @@ inside it. It has one clock and keeps every signal pin within the spine band of
 its west and east edges. Signals route on M1 to M7. M8 and M9 carry only power,
 and the die connects to them at the bump sites.
 
-The outline follows from the lane, which is 128.736 x 255.420 um at
+The outline follows from the lane, which is 128.520 x 254.880 um at
 ``PAIRS`` = 12. The top floorplan writes these figures to
 ``build/cluster/floorplan.rpt``.
 
@@ -18,20 +18,22 @@ The outline follows from the lane, which is 128.736 x 255.420 um at
    * - Item
      - Value (um)
    * - Outline
-     - 556.416 x 571.050
+     - 555.120 x 569.970
    * - Spine
-     - y = 260.550 to 310.500 (49.95 tall)
-   * - Pin band, west and east edges
-     - y = 261.630 to 309.420
+     - y = 260.010 to 309.960 (49.95 tall)
    * - Channel between lanes
-     - 10.368
+     - 10.152
+   * - Keep-out
+     - (115.020, 272.430) to (140.076, 297.540), over the VSS bump site at
+       (127.560, 284.985)
+   * - Bumps
+     - 120 of the 121 sites at 50 um pitch
 
 Hand-off views
 ==============
 
-No make target writes the hand-off views yet, because the design has not been
-routed. The table lists the views to be delivered and where the flow is to
-write them. None of them is committed. The cluster GDS is to hold the lanes'
+``make handoff`` builds both levels if needed and collects the views in
+``build/handoff/``. None of them is committed. The cluster GDS holds the lanes'
 layout, merged from the lane GDS.
 
 .. list-table::
@@ -39,36 +41,34 @@ layout, merged from the lane GDS.
    :widths: 28 36 36
 
    * - View
-     - Planned file
+     - File in ``build/handoff/``
      - Note
-   * - Lane GDS
-     - ``build/lane/final.gds``
-     - Routed lane
+   * - Lane GDS, netlist, SPEF
+     - ``stc_lane.gds``, ``.v``, ``.spef``
+     - Routed lane, one extraction for all corners
    * - Lane abstract (LEF)
-     - ``build/lane/views/stc_lane.lef``
-     - Pins on M6 and below, supply pins on M6
+     - ``stc_lane.lef``
+     - Signal pins on M5, supply pins on M6
    * - Lane timing views (Liberty)
-     - ``build/lane/views/stc_lane_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - One corner per file, written from the routed lane
-   * - Cluster GDS
-     - ``build/cluster/final.gds``
-     - Lanes merged
-   * - Cluster LEF, Liberty, netlist and SPEF
-     - ``build/handoff/``
-     - Liberty at SS and FF, SPEF at both corners
-   * - Cluster SDC
-     - ``build/handoff/``
-     - ``func`` and ``shift`` modes
-   * - IR maps
-     - ``build/handoff/``
-     - Power-virus and sustained workloads, both levels
+     - ``stc_lane_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - One corner a session, written from the routed lane
+   * - Cluster GDS, netlist, SPEF
+     - ``stc_cluster.gds``, ``.v``, ``.spef``
+     - Lanes merged into the GDS, instantiated in the netlist
+   * - Cluster abstract and timing views
+     - ``stc_cluster.lef``, ``stc_cluster_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - One corner a session, the lanes timed through their own views
+   * - SDC
+     - ``stc_LEVEL_MODE_CORNER.sdc``
+     - Both levels, ``func`` and ``shift``, SS and FF
 
 The power-virus stimulus is the ``virus`` run of ``tb/stc_tb.sv`` (``+test=virus``).
 It sends three dense tiles at K = 128 and takes 17,696 cycles.
 
 The SDC files in ``constraints/`` read a procedure from the sign-off installation to
-place the port delays at the mean clock arrival. The hand-off SDC must therefore
-be written out with that value resolved, so that it reads without that procedure.
+place the port delays at the mean clock arrival. The hand-off SDC is written on
+the extracted tree of each corner with that arrival resolved to a reference
+register, so it reads in any timer.
 
 
 Clock and reset
