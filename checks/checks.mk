@@ -61,3 +61,4 @@ check-scan-lane: $(SCAN_WORK)/chains.txt $(CHECK_CELL_FILES)
 
 .PHONY: check-reset-x check-slvt check-scan-lane
 include checks/flat_timing.mk
+include checks/scan_ir.mk

@@ -1,0 +1,53 @@
+CHECK_TOP_CHAINS = $(shell sed -n 's/.*localparam int TOP_CHAINS = \([0-9]*\);.*/\1/p' rtl/stc_pkg.sv)
+CHECK_LANES = $(shell sed -n 's/.*localparam int LANES = \([0-9]*\);.*/\1/p' rtl/stc_pkg.sv)
+
+# SCAN SHIFT OF THE CLUSTER
+# The routed top netlist with the routed lane netlist under all eight lanes.
+SCAN_CLUSTER_TOP ?= build/cluster/final.v
+SCAN_CLUSTER_LANE ?= build/lane/final.v
+SCAN_CLUSTER_FLOPS ?= checks/sequential_cells.sv
+SCAN_CLUSTER_WORK ?= $(CHECKS)/scan_cluster
+
+# Taps, fillers and decaps are written without pins. They have no model and
+# no function, so the copies leave them out.
+drop_pinless_cells = grep -Ev '^\s*\S+\s+\S+\s*\(\);\s*$$' $(1) > $(2)
+
+$(SCAN_CLUSTER_WORK)/stc_cluster.v: $(call checks_hashes,$(SCAN_CLUSTER_TOP))
+	@mkdir -p $(@D)
+	$(call drop_pinless_cells,$(SCAN_CLUSTER_TOP),$@)
+
+$(SCAN_CLUSTER_WORK)/stc_lane.v: $(call checks_hashes,$(SCAN_CLUSTER_LANE))
+	@mkdir -p $(@D)
+	$(call drop_pinless_cells,$(SCAN_CLUSTER_LANE),$@)
+
+$(SCAN_CLUSTER_WORK)/chains.txt: $(SCAN_CLUSTER_WORK)/stc_cluster.v $(SCAN_CLUSTER_WORK)/stc_lane.v \
+  checks/scan_cluster/trace_chains.py rtl/stc_pkg.sv
+	python3 checks/scan_cluster/trace_chains.py --top $(SCAN_CLUSTER_WORK)/stc_cluster.v \
+	  --block $(SCAN_CLUSTER_WORK)/stc_lane.v --block-chains $(CHECK_LANE_CHAINS) --instances $(CHECK_LANES) \
+	  --top-chains $(CHECK_TOP_CHAINS) --out $@ --block-out $(@D)/lane_chains.txt 2>&1 | tee $(@D)/trace.log
+
+# The flat run of all eight lane netlists did not finish building in the time
+# that the check may take, so the lane netlist is shifted once on its own, and
+# the top runs with each lane as chains of the lengths and polarities that the
+# lane run confirms. Every chain is still shifted at the cluster scan ports.
+check-scan-cluster: $(SCAN_CLUSTER_WORK)/chains.txt $(CHECK_CELL_FILES)
+	$(call simulate_gates,scan_lane_tb,$(CHECK_CELL_FILES) $(SCAN_CLUSTER_FLOPS), \
+	  $(CHECK_MODELS) rtl/stc_pkg.sv $(SCAN_CLUSTER_WORK)/stc_lane.v checks/scan_lane/scan_lane_tb.sv, \
+	  +chains=$(SCAN_CLUSTER_WORK)/lane_chains.txt) 2>&1 | tee $(SCAN_CLUSTER_WORK)/lane_sim.log
+	grep -q '^scan_lane: PASS' $(SCAN_CLUSTER_WORK)/lane_sim.log
+	$(call simulate_gates,scan_cluster_tb,$(CHECK_CELL_FILES) $(SCAN_CLUSTER_FLOPS), \
+	  $(CHECK_MODELS) rtl/stc_pkg.sv checks/scan_cluster/lane_chains.sv $(SCAN_CLUSTER_WORK)/stc_cluster.v \
+	  checks/scan_cluster/scan_cluster_tb.sv, \
+	  +chains=$(SCAN_CLUSTER_WORK)/chains.txt +lane_chains=$(SCAN_CLUSTER_WORK)/lane_chains.txt) \
+	  2>&1 | tee $(SCAN_CLUSTER_WORK)/sim.log
+	grep -q '^scan_cluster: PASS' $(SCAN_CLUSTER_WORK)/sim.log
+
+# The same shift with the lane netlist under all eight lanes.
+check-scan-cluster-flat: $(SCAN_CLUSTER_WORK)/chains.txt $(CHECK_CELL_FILES)
+	$(call simulate_gates,scan_cluster_tb,$(CHECK_CELL_FILES) $(SCAN_CLUSTER_FLOPS), \
+	  $(CHECK_MODELS) rtl/stc_pkg.sv $(SCAN_CLUSTER_WORK)/stc_lane.v $(SCAN_CLUSTER_WORK)/stc_cluster.v \
+	  checks/scan_cluster/scan_cluster_tb.sv,+chains=$(SCAN_CLUSTER_WORK)/chains.txt) \
+	  2>&1 | tee $(SCAN_CLUSTER_WORK)/flat_sim.log
+	grep -q '^scan_cluster: PASS' $(SCAN_CLUSTER_WORK)/flat_sim.log
+
+.PHONY: check-scan-cluster check-scan-cluster-flat

@@ -1,0 +1,1 @@
+/\\u_decoder\.op_error\$_SDFF_PP0_ /,/;$/s/\.SI([^)]*)/.SI()/
