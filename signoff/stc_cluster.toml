@@ -2,6 +2,13 @@ include = ["signoff/stc_cluster.limits.toml", "signoff/stc_cluster.sources.toml"
 design = "designs/stc_cluster.json"
 patience = 3
 
+# The bench run whose activity gives power and IR drop, and the lane run whose
+# power each lane counts. An empty lane_report takes the best lane run under
+# build/signoff, so a run of another workload names its own.
+[vars]
+workload = "virus"
+lane_report = ""
+
 [files]
 synth = "build/cluster/synth.v"
 def = "build/cluster/final.def"
@@ -38,6 +45,7 @@ name = "stc_lane"
 lef = "build/lane/views/stc_lane.lef"
 gds = "build/lane/final.gds"
 lib = { slow = "build/lane/views/stc_lane_slow.lib", typical = "build/lane/views/stc_lane_typical.lib", fast = "build/lane/views/stc_lane_fast.lib" }
+report = "$lane_report"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -46,7 +54,7 @@ stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after placement"
 
 [power]
-workload = "test=virus"
+workload = "test=$workload"
 
 # The bump source points are generated from the floorplan and grid.
 [[rebuilt]]

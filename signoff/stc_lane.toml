@@ -1,6 +1,11 @@
 include = "signoff/stc_lane.limits.toml"
 design = "designs/stc_lane.json"
 
+# The bench run whose activity gives power and IR drop. The sustained run
+# (-D workload=sustained) gives the second set of drop maps.
+[vars]
+workload = "virus"
+
 [files]
 synth = "build/lane/synth.v"
 def = "build/lane/final.def"
@@ -39,7 +44,7 @@ stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after placement"
 
 [power]
-workload = "test=virus"
+workload = "test=$workload"
 
 # LANE PORT BUDGETS
 # The lane's own budgets: a spine register at the top and a lane pin register
