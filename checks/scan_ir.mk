@@ -50,4 +50,46 @@ check-scan-cluster-flat: $(SCAN_CLUSTER_WORK)/chains.txt $(CHECK_CELL_FILES)
 	  2>&1 | tee $(SCAN_CLUSTER_WORK)/flat_sim.log
 	grep -q '^scan_cluster: PASS' $(SCAN_CLUSTER_WORK)/flat_sim.log
 
-.PHONY: check-scan-cluster check-scan-cluster-flat
+# IR MAPS OF BOTH WORKLOADS
+# The power-virus maps are those of the sign-off runs. The sustained runs give
+# power and IR alone, and the lane run adds lvs, which reads the lane GDS: the
+# top counts a lane with the power of a lane run only if that run holds the
+# GDS's digest. A run that fails its own limit still leaves its maps, which the
+# script judges.
+IR_RUNS := build/ir
+# Supply of the kit's typical corner, at which power and IR are judged.
+IR_SUPPLY_V ?= 0.7
+
+$(IR_RUNS)/lane-%/report.json: $(call checks_hashes,signoff/stc_lane.toml build/lane/final.def build/lane/final.gds)
+	@mkdir -p $(IR_RUNS)
+	signoff run signoff/stc_lane.toml --only power,ir,lvs -j $(THREADS) --out $(@D) -D workload=$* \
+	  2>&1 | tee $(IR_RUNS)/lane-$*.log || test -f $@
+
+$(IR_RUNS)/cluster-%/report.json: $(IR_RUNS)/lane-%/report.json \
+  $(call checks_hashes,signoff/stc_cluster.toml build/cluster/final.def build/cluster/final.gds)
+	@mkdir -p $(IR_RUNS)
+	signoff run signoff/stc_cluster.toml --only power,ir -j $(THREADS) --out $(@D) -D workload=$* \
+	  -D lane_report=$(IR_RUNS)/lane-$*/report.json 2>&1 | tee $(IR_RUNS)/cluster-$*.log || test -f $@
+
+IR_MAPS_LANE_VIRUS ?= build/signoff/stc_lane
+IR_MAPS_LANE_SUSTAINED ?= $(IR_RUNS)/lane-sustained
+IR_MAPS_CLUSTER_VIRUS ?= build/signoff/stc_cluster
+IR_MAPS_CLUSTER_SUSTAINED ?= $(IR_RUNS)/cluster-sustained
+IR_MAPS_PNG ?= $(IR_RUNS)/ir_maps.png
+ir_lane_maps = --map lane signoff/stc_lane.limits.toml virus $(IR_MAPS_LANE_VIRUS) \
+  --map lane signoff/stc_lane.limits.toml sustained $(IR_MAPS_LANE_SUSTAINED)
+ir_cluster_maps = --map cluster signoff/stc_cluster.limits.toml virus $(IR_MAPS_CLUSTER_VIRUS) \
+  --map cluster signoff/stc_cluster.limits.toml sustained $(IR_MAPS_CLUSTER_SUSTAINED) --block cluster lane stc_lane
+
+check-ir-maps: $(foreach run,LANE_VIRUS LANE_SUSTAINED CLUSTER_VIRUS CLUSTER_SUSTAINED,$(IR_MAPS_$(run))/report.json)
+	@mkdir -p $(IR_RUNS)
+	python3 checks/ir_maps/ir_maps.py --supply $(IR_SUPPLY_V) --png $(IR_MAPS_PNG) $(ir_lane_maps) $(ir_cluster_maps) \
+	  2>&1 | tee $(IR_RUNS)/ir_maps.log
+
+# The lane's maps alone, while the top is not routed.
+check-ir-maps-lane: $(IR_MAPS_LANE_VIRUS)/report.json $(IR_MAPS_LANE_SUSTAINED)/report.json
+	@mkdir -p $(IR_RUNS)
+	python3 checks/ir_maps/ir_maps.py --supply $(IR_SUPPLY_V) --png $(IR_RUNS)/ir_maps_lane.png $(ir_lane_maps) \
+	  2>&1 | tee $(IR_RUNS)/ir_maps_lane.log
+
+.PHONY: check-scan-cluster check-scan-cluster-flat check-ir-maps check-ir-maps-lane
