@@ -26,10 +26,11 @@ $(SCAN_CLUSTER_WORK)/chains.txt: $(SCAN_CLUSTER_WORK)/stc_cluster.v $(SCAN_CLUST
 	  --block $(SCAN_CLUSTER_WORK)/stc_lane.v --block-chains $(CHECK_LANE_CHAINS) --instances $(CHECK_LANES) \
 	  --top-chains $(CHECK_TOP_CHAINS) --out $@ --block-out $(@D)/lane_chains.txt 2>&1 | tee $(@D)/trace.log
 
-# A flat run with the lane netlist under all eight lanes took 15 minutes, nearly
-# all of it building the simulation. So the lane netlist is shifted once on its
-# own, and the top runs with each lane as chains of the lengths and polarities
-# that the lane run confirms. Every chain is still shifted at the scan ports.
+# A flat run with the routed lane netlist under all eight lanes takes 19
+# minutes, nearly all of it building the simulation. So the lane netlist is
+# shifted once on its own, and the top runs with each lane as chains of the
+# lengths and polarities that the lane run confirms. Every chain is still
+# shifted at the scan ports.
 check-scan-cluster: $(SCAN_CLUSTER_WORK)/chains.txt $(CHECK_CELL_FILES)
 	$(call simulate_gates,scan_lane_tb,$(CHECK_CELL_FILES) $(SCAN_CLUSTER_FLOPS), \
 	  $(CHECK_MODELS) rtl/stc_pkg.sv $(SCAN_CLUSTER_WORK)/stc_lane.v checks/scan_lane/scan_lane_tb.sv, \
