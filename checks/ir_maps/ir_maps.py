@@ -186,6 +186,23 @@ def main():
                 continue
             print(f"ir maps: {level} {workload}: {powers[level, workload]:.2f} mW")
 
+    # SAME LAYOUT
+    # Maps of one level are compared only if every run read the same layout.
+    for level in levels:
+        layouts = {}
+        for workload in workloads:
+            if (level, workload) in reports:
+                inputs = reports[level, workload].get("inputs", {})
+                layouts[workload] = {path: digest for path, digest in inputs.items() if path.endswith((".def", ".odb"))}
+        if len(layouts) < 2:
+            continue
+        shared = set.intersection(*(set(found) for found in layouts.values()))
+        differ = [path for path in shared if len({found[path] for found in layouts.values()}) > 1]
+        if not shared or differ:
+            failures.append(f"{level}: the runs did not read the same layout ({', '.join(differ) or 'no layout file in common'})")
+        else:
+            print(f"ir maps: {level}: all runs read the same {', '.join(sorted(shared))}")
+
     # BLOCK POWER AT THE TOP
     for level, block_level, master in arguments.block:
         for workload in workloads:
