@@ -120,3 +120,13 @@ that rests on them is an estimate.
      - not recorded
      - not run
      - 15,948 um2 a lane, 4,679 um2 top cells
+   * - ``scan_ir.rst``
+     - 77ac639 (flow b19baf0)
+     - cluster, scan and IR maps
+     - routed, extracted
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
