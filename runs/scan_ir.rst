@@ -158,9 +158,10 @@ Results
 
 The sustained run of the lane on the routed lane was started four times. The
 first three runs were stopped from outside the run (the third with exit 143,
-SIGTERM) before their power check ended, and the power-virus run of
-``make signoff`` had not reached its power check either when this record was
-written. No drop figure of either workload is therefore given here, and no
+SIGTERM) before their power check ended. The fourth passed ``lvs`` (7 of 7
+items) and was still building the bench on the lane netlist after 32 minutes
+when this record was written, and the power-virus run of ``make signoff`` had
+not reached its drop check either. No drop figure of either workload is therefore given here, and no
 picture is committed. The top's sustained run was not started, because it needs
 the lane's sustained run. ``make check-ir-maps`` makes both sustained runs and
 the picture once the sign-off runs of both levels exist.
