@@ -91,11 +91,28 @@ rising edge only, and has no generated or divided clock.
      - 100 MHz
      - ``scan_en`` = 1, same ``clk`` pin
 
-The cluster's clock tree is inside the block, and its Liberty is to carry the
+The cluster's clock tree is inside the block, and its Liberty view carries the
 insertion delay from the ``clk`` pin. The die's clock must fit within the 27 ps
-setup and 8 ps hold uncertainty that the cluster is closed with. The insertion
-delay at SS and FF and the skew at the port registers are not measured yet,
-because no clock tree has been built at either level.
+setup and 8 ps hold uncertainty that the cluster is closed with. On the routed
+and extracted build of commit 9189b7a the tree gives these register arrivals,
+as the mean of early and late arrival (``make check-clock-tree``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Registers
+     - SS
+     - FF
+   * - Top registers, from the cluster ``clk`` pin
+     - 491.7 to 525.2 ps, mean 511.1 ps
+     - 294.5 to 316.4 ps, mean 307.3 ps
+   * - Lane registers, from the lane ``clk`` pin
+     - 288.8 to 321.1 ps, mean 300.9 ps
+     - 172.7 to 198.2 ps, mean 183.6 ps
+
+The lane registers run 13.5 to 25.3 ps later than the top registers' mean,
+which the flat timing of both levels covers.
 
 ``rst_n`` is synchronous to ``clk`` and is timed as an ordinary input with the
 same budget as the operand port. The cluster has no reset synchronizer, so the

@@ -47,6 +47,15 @@ gds = "build/lane/final.gds"
 lib = { slow = "build/lane/views/stc_lane_slow.lib", typical = "build/lane/views/stc_lane_typical.lib", fast = "build/lane/views/stc_lane_fast.lib" }
 report = "$lane_report"
 
+# In func mode scan_in has only its hold check, since it reaches nothing but
+# the SI pins of the first chain flops, which ignore it while scan_en is low.
+# That false path makes it an asynchronous input to the crossing search.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan_in is held while scan_en is low and reaches only SI pins, which shift mode times at 10 ns"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
