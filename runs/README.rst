@@ -4,7 +4,8 @@ Runs
 One row a run that decided something. Slack is at the SS corner with the SDC's
 uncertainty and derates. Runs at placement have ideal clocks and estimated
 wires, so their slack is an estimate, and the overflow column gives the global
-placement overflow there. The macro views are typical-only, so every figure
+placement overflow there, and for routed runs the global route overflow. The
+macro views are typical-only, so every figure
 that rests on them is an estimate.
 
 .. list-table::
@@ -125,6 +126,56 @@ that rests on them is an estimate.
      - cluster, scan and IR maps
      - routed, extracted
      - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
+   * - ``lane_route_first.rst``
+     - 43951b4
+     - lane
+     - GDS
+     - +34.5
+     - 0.0
+     - +6.1 (FF)
+     - 0
+     - 7 router markers
+     - 65.6% utilization
+   * - ``cluster_route_first.rst``
+     - 19c8850
+     - cluster, placed lane views
+     - routed, extracted
+     - +113.7
+     - 0.0
+     - +9.8 (FF)
+     - 0
+     - 0
+     - 25,774 top cells
+   * - ``full_pass.rst``
+     - 9189b7a
+     - lane
+     - GDS, whole sign-off
+     - +40.0
+     - 0.0
+     - +10.6 (FF)
+     - 0
+     - 0
+     - 93,249 cells, 64.8% utilization
+   * - ``full_pass.rst``
+     - 9189b7a
+     - cluster
+     - GDS, whole sign-off
+     - +109.0
+     - 0.0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - 26,440 top cells
+   * - ``ci_second.rst``
+     - e9eb0d1
+     - lane, PAIRS 12
+     - legalization (CI)
+     - not reported
      - n/a
      - n/a
      - n/a

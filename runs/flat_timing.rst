@@ -210,4 +210,46 @@ Not checked
 - Crosstalk is not modelled. Both SPEF files are read without coupling.
 - The clock tree check times ``func`` only. Shift mode uses the same tree.
 - The lane view's insertion is judged at the late slew of the pin alone.
-- Neither check is part of a make target that runs the whole sign-off yet.
+- Both checks now run in ``make signoff``, after the two sign-off runs.
+
+On the 9189b7a build
+--------------------
+
+Both checks ran again on the build of commit 9189b7a (``runs/full_pass.rst``),
+whose top keeps 12 ps of hold margin and a 20 ps skew bound and whose lane
+buffers its input ports. Flat timing now passes in both modes at both
+corners::
+
+  flat_timing func slow: setup 39.83 ps (TNS 0.00 ps)
+  flat_timing func slow: hold 29.05 ps (TNS 0.00 ps)
+  flat_timing func fast: hold 3.87 ps (TNS 0.00 ps)
+  flat_timing shift slow: setup 5990.45 ps (TNS 0.00 ps)
+  flat_timing shift fast: hold 3.87 ps (TNS 0.00 ps)
+  flat_timing: PASS
+
+The clock tree check still fails, on 26 of 40 figures:
+
+====== ====== ================== ========= ========= ======== ======
+Level  Corner Latency range (ps) Mean (ps) Skew (ps) Target   Result
+====== ====== ================== ========= ========= ======== ======
+Lane   SS     288.8 to 321.1     300.9     32.3      27 ps    fail
+Lane   FF     172.7 to 198.2     183.6     25.4      27 ps    pass
+Top    SS     491.7 to 525.2     511.1     33.5      27 ps    fail
+Top    FF     294.5 to 316.4     307.3     21.9      27 ps    pass
+====== ====== ================== ========= ========= ======== ======
+
+- Every lane's registers lie 13.5 to 18.9 ps after the top mean at SS and
+  17.4 to 25.3 ps after it at FF, against 8 ps. The tree builder balances each
+  lane clock pin to the view's early clock tree arc, which is the lane's
+  earliest register and not its mean.
+- At SS the view's insertion lies 8.5 to 11.0 ps under the lane's mean,
+  against 8 ps. At FF it lies within 2.6 ps.
+- The 20 ps bound did not bring the top's skew down, and the lane's skew at
+  SS grew from 26.2 to 32.3 ps with the port buffers and the larger hold
+  repair of this build.
+- Utilization passes: 59.0% of the lane core less macros (61.7% of the rows)
+  against 70%.
+
+Flat timing, which times the lane port paths with the real arrivals, passes
+with these offsets. The clock tree misses stay open.
+
