@@ -15,6 +15,31 @@ set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
+# PORT BUFFERS
+# Every input port that reaches anything but a register or buffer gets a buffer
+# of its own, as the sign-off command asks of each digital port. Most lane scan
+# inputs go straight from the cluster port to a lane pin.
+set block [ord::get_db_block]
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[$port getIoType] ne "INPUT" || $name in {clk scan_en} || [$port getNet] eq "NULL"} continue
+  set net [$port getNet]
+  set reaches_logic 0
+  foreach pin [$net getITerms] {
+    set master [[[$pin getInst] getMaster] getName]
+    if {![regexp {^(DFF|SDF|BUF)} $master]} {
+      set reaches_logic 1
+    }
+  }
+  if {$reaches_logic} {
+    set base [regsub -all {[^A-Za-z0-9]+} $name _]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -buffer_name port_buffer_$base -net_name port_buffer_${base}_net
+    puts "port buffer: $name"
+  }
+}
+detailed_placement
+
 # GLOBAL ROUTE
 # Signals and the clock stay on M2 to M7, since M8 and M9 carry the bump
 # straps. Global routing stops with an error on overflow.
