@@ -16,13 +16,13 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # PORT BUFFERS
-# Every input port that reaches anything but a register or buffer gets a buffer
-# of its own, as the sign-off command asks of each digital port. Most lane scan
-# inputs go straight from the cluster port to a lane pin.
+# Every port that meets anything but a register or buffer gets a buffer of its
+# own, as the sign-off command asks of each digital port. The lane scan chains
+# run straight from the cluster ports to the lane pins and back.
 set block [ord::get_db_block]
 foreach port [$block getBTerms] {
   set name [$port getName]
-  if {[$port getIoType] ne "INPUT" || $name in {clk scan_en} || [$port getNet] eq "NULL"} continue
+  if {[$port getIoType] ni {INPUT OUTPUT} || $name in {clk scan_en} || [$port getNet] eq "NULL"} continue
   set net [$port getNet]
   set reaches_logic 0
   foreach pin [$net getITerms] {
