@@ -157,9 +157,13 @@ Second review
        macro power could be missing from it.
      - high
      - No change to the limits. The top counts each lane at its own run's
-       power, which includes the lane's 36.5 mW of macro power.
-     - Open until the first top IR run, which must show about 292 mW of lane
-       macro power, counted once
+       power, which includes the lane's 36.5 mW of macro power, so the lane's
+       run must finish before the top's. ``make signoff`` runs them in that
+       order.
+     - The case held. The first whole top run started while the lane's run
+       was still going, counted every lane at 0 mW and read 1.21% of drop from
+       the top cells alone (``runs/full_pass.rst``). A top IR run after a
+       finished lane run is still open.
 
 
 Runs and checks
