@@ -235,21 +235,14 @@ an estimate. Power counts each macro at a fixed 2.5 mW (single-port) or 3.0 mW
 Open items
 ==========
 
-No sign-off run has been made at either level yet. Both levels have reached
-placement with ideal clocks and estimated wires, and the items below are open.
+Both levels have been routed to GDS and have had a whole sign-off run on the
+build of commit 9189b7a (``runs/full_pass.rst``). The items below are open, and
+each stands in ``signoff/pending``.
 
-- Clock tree, routing and extraction at both levels, with timing repair
-- Hold repair after the clock tree. The first lane placement
-  (``runs/lane_place_first.rst``) showed misses of up to 10 ps on the scan
-  inputs of the spine pin registers.
-- A transition limit on the lane outputs, which reached 354 ps of slew at the
-  port (``drn_data[63]``) in the first lane placement
-- A make target that writes the hand-off views
-- One full sign-off run at lane and top level with a pass at both
-- IR under the power virus on the routed, extracted top with all eight lanes,
-  including the check that the top carries about 292 mW of lane macro power,
-  counted once
-- Flat timing across the hierarchy
-- Sustained and power-virus runs on the final netlists
-- Scan shift through every chain and the four-state reset simulation
-- The hand-off SDC with the clock arrival resolved
+- Gate-level runs of the top, which fail on lane assertions that judge state
+  before the top's reset pipeline has reached the lanes
+- The lane's scan enable slew and the top's unbuffered scan ports, which the
+  flow now mends, without a whole run since
+- IR at the top with the lanes' own power counted, and the sustained
+  workload's IR maps
+- The clock tree targets of the specification

@@ -960,10 +960,9 @@ already holds its 36.5 mW of macro power. The first top IR run must show about
 292 mW of lane macro power, once.
 
 All power and IR figures are estimates, because they rest on typical-only macro
-views and fixed macro power. None has been measured yet, because neither level
-has been routed. The lane has so far been taken to a legalized placement
-(``runs/lane_place_first.rst``), and no clock tree exists at either level. The
-figures of this section are planned values.
+views and fixed macro power. The lane's run must finish before the top's, or
+the top counts each lane at what its Liberty view states, which is no power at
+all (``runs/full_pass.rst``).
 
 
 Port timing
