@@ -110,3 +110,156 @@ memories, which have no layout::
 
   stream: stc_lane merged from build/lane/final.gds, (0,0;128.52,254.88)
   stream: 284 cells below stc_cluster, empty: fakeram7_256x32, fakeram_256x64, fakeregfile_64x64
+
+
+Outline and cell counts
+-----------------------
+
+The lane outline comes from the synthesized cell area at 54% utilization and a
+height of twice the width. The top outline follows from the lane, the 10 um
+channels and the 50 um spine. These are the figures that RTL freeze is to
+state, once the change that the top's gate-level runs call for is made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Lane (``stc_lane``)
+     - Top (``stc_cluster``)
+   * - Outline
+     - 128.520 x 254.880 um
+     - 555.120 x 569.970 um
+   * - Cells after synthesis
+     - 71,549
+     - 18,612 and 8 lanes
+   * - Flops
+     - 22,592
+     - 6,931
+   * - Cells after routing, fill and taps aside
+     - 93,249 and 13 macros
+     - 26,440 and 8 lanes
+   * - Utilization at the floorplan, routed
+     - 53.8%, 64.8%
+     - spine only
+   * - Scan chains
+     - 15 of 1,506 or 1,507 flops
+     - 5 of 1,386 or 1,387 flops
+
+The whole cluster holds 8 x (93,249 + 13) + 26,440 = 772,536 instances after
+routing, fill and taps aside, with 104 macros. The plan's figure of about
+212,000 was an estimate before synthesis. Each lane came to about three times
+its planned 25,000 instances, because the double-buffered operand rows and the
+column queue that hold the throughput target cost about 14,000 flops a lane
+(``runs/synth_pairs.rst``). The cell figures are from commit 9189b7a.
+
+Sign-off runs
+-------------
+
+Whole runs of the sign-off command were started on the 9189b7a build, the lane
+first and the top 50 minutes later, each with ``--record``. The top ran on
+commit 2fe5f58, which adds only documents and the ``[[crossing]]`` entry below
+to 9189b7a. Their verdicts at the time of writing:
+
+========== ============================================ ============================
+Level      Passed                                       Failed or unfinished
+========== ============================================ ============================
+Lane       lock, design, size, structure, grid,         failed: electrical, ir;
+           placement, crossings, bench, lvs, coverage,  unfinished: drc, gatesim,
+           equiv, rtl, routing, macros, parasitics,     mutants, exceptions and the
+           slack, corners, power, clocks, constrained,  project checks
+           sdc
+Top        lock, rebuilt, size, structure, design,      failed: electrical, gatesim;
+           equiv, crossings, rtl, placement,            unfinished: mutants, drc,
+           parasitics, slack, corners, grid, power,     levels, goals, faults,
+           lvs, macros, coverage, ir, bench, routing,   record
+           exceptions, clocks, constrained, sdc
+========== ============================================ ============================
+
+Neither run gave a verdict, and ``runs/signoff.csv`` was not written, since
+both were stopped unfinished when this pass ended. ``antenna`` is N/A at both
+levels, because the kit has no antenna rules.
+
+The lane misses one electrical item. The scan enable tree, which the scan
+stitch builds and the repairs then extend, ended 8.4 ps over the slew limit on
+29 pins after extraction::
+
+  FAIL  electrical   11 of 13 items passed, 6228 s
+          fail slew/func/SS: 29 pins over; worst u_operand.g_row_dpg[0].g_pass[0].g_row[1].g_half[1].u_row_gate.u_icg/SE 0.3284 ns (at most 0.32), ...
+
+The routing stage now repairs slew with 10% of margin.
+
+The lane's static drop under the virus workload misses its 0.6% share of the
+IR budget on both rails::
+
+  FAIL  ir           0 of 2 items passed, 8141 s
+          fail drop/VDD: 0.73286 % (at most 0.6), 5.13 mV at clkbuf_leaf_89_clk (106.758, 234.63)
+          fail drop/VSS: 0.73 % (at most 0.6), 5.11 mV at clkbuf_leaf_89_clk (106.758, 234.36)
+
+The worst point is a clock leaf buffer in the north half, between the regfile
+columns, where the accumulate pipelines and their clock leaves are densest.
+The lane grid has M5 and M6 straps 5.4 um apart over 18 nm M1 and M2 rails.
+The drop map was not read in this pass, so where the drop builds up is not
+known yet. A denser strap pitch over the accumulate channels is the first fix
+to try.
+
+The top misses three checks:
+
+- ``crossings``, in a first top run that was lost to memory, took the 120
+  lane scan inputs as asynchronous, because the func SDC drops their setup
+  check. They are listed as static in func mode, and the second run passed.
+- ``electrical`` found 21 cluster ports joined to lane scan pins with no
+  buffer. The top's routing stage now buffers every port that meets anything
+  but a register or buffer, inputs and outputs.
+- ``gatesim`` failed every run of the synthesized and final netlists at the
+  first clock edge::
+
+    %Error: stc_dpg.sv:120: Assertion failed in stc_tb.dut.u_u_lane_0.g_dpg[1].u_dpg.a_carry_used: 'assert' failed.
+
+  From a random or all-ones start the top's reset pipeline drives each lane's
+  ``rst_n`` high for the first cycles, so the lane assertions, held off only
+  while ``rst_n`` is low or unknown, judge state that was never reset. The
+  fix is in the RTL's simulation-only code: hold each lane assertion off until
+  the lane has seen ``rst_n`` low. It was not made before the end of this
+  pass, so the RTL is not frozen yet.
+
+The top's power and IR passed, but they count each lane at 0 mW. The top run
+reached them before the lane's run had finished, and the command then counts
+a hardened block at what its Liberty states, which is nothing::
+
+  note: the power of stc_lane is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+
+The 13.4 mW of the top's own cells gave 1.07% of drop on ``VDD`` and 1.21% on
+``VSS``, against 1.8%. With the lanes' power added the drop will be several
+times that. This is the second review's case 4 seen in a run, and the top's
+power and IR must be run again after the lane's run.
+
+Fixes after the runs
+--------------------
+
+The top with buffered input ports was rebuilt on commit ec0d0d9 and checked
+with ``--only electrical``; the outputs then failed in turn (ten lane scan
+outputs). With those buffered too, on commit 2b1317c, the electrical check of
+the top passed::
+
+  PASS  electrical   13 of 13 items passed, 834 s
+
+The lane with the slew margin and the top on its views were rebuilt from the lane's routing stage on 3eebf0d.
+The lane then ended at +40.0 ps of setup and +9.6 ps of hold at FF, the top at
++105.1 ps and +12.4 ps, and the lane's electrical and slack checks passed::
+
+  PASS  electrical   13 of 13 items passed, 1464 s
+  PASS  slack        36 of 36 items passed, 1470 s
+  figures: period_ns=0.909 setup_slack_ns=0.048562 hold_slack_ns=0.005639
+
+The same checks of the top on this build had not finished when the pass
+ended.
+
+What was not run or not finished
+--------------------------------
+
+- The sustained workload's power and IR, at either level. Two tries were
+  stopped to keep memory for the whole runs, so the IR maps of both workloads
+  are not compared.
+- The top's power and IR after a finished lane run.
+- A whole run of either level on the fixed flow.
