@@ -165,16 +165,24 @@ to 9189b7a. Their verdicts at the time of writing:
 Level      Passed                                       Failed or unfinished
 ========== ============================================ ============================
 Lane       lock, design, size, structure, grid,         failed: electrical, ir;
-           placement, crossings, bench, lvs, coverage,  unfinished: drc, gatesim,
-           equiv, rtl, routing, macros, parasitics,     mutants, exceptions and the
-           slack, corners, power, clocks, constrained,  project checks
-           sdc
+           placement, crossings, bench, lvs, coverage,  unfinished: mutants and the
+           equiv, rtl, routing, macros, parasitics,     project checks
+           slack, corners, power, exceptions, clocks,
+           constrained, sdc, drc, gatesim
 Top        lock, rebuilt, size, structure, design,      failed: electrical, gatesim;
-           equiv, crossings, rtl, placement,            unfinished: mutants, drc,
-           parasitics, slack, corners, grid, power,     levels, goals, faults,
-           lvs, macros, coverage, ir, bench, routing,   record
-           exceptions, clocks, constrained, sdc
+           equiv, crossings, rtl, placement,            unfinished: drc, levels,
+           parasitics, slack, corners, grid, power,     goals, faults, record
+           lvs, macros, coverage, ir, bench, routing,
+           exceptions, clocks, constrained, sdc,
+           mutants
 ========== ============================================ ============================
+
+The lane's gate-level runs passed on the synthesized and the final netlist,
+and the sustained run gave the same tile count there as on the RTL::
+
+  PASS  drc          3 of 3 items passed, 9431 s
+  PASS  gatesim      24 of 24 items passed, 9453 s
+  FIGURE tile_cycles 2838
 
 Neither run gave a verdict, and ``runs/signoff.csv`` was not written, since
 both were stopped unfinished when this pass ended. ``antenna`` is N/A at both
