@@ -260,8 +260,11 @@ The lane then ended at +40.0 ps of setup and +9.6 ps of hold at FF, the top at
   PASS  slack        36 of 36 items passed, 1470 s
   figures: period_ns=0.909 setup_slack_ns=0.048562 hold_slack_ns=0.005639
 
-The same checks of the top on this build had not finished when the pass
-ended.
+The same checks of the top on this build passed too::
+
+  PASS  electrical   13 of 13 items passed, 513 s
+  PASS  slack        36 of 36 items passed, 514 s
+  figures: period_ns=0.909 setup_slack_ns=0.11872 hold_slack_ns=0.011861
 
 What was not run or not finished
 --------------------------------
