@@ -35,3 +35,7 @@ chains run side by side.
 
 What was not run in CI: the clock tree, routing and every layout check after
 the early run, which ``make signoff`` covers outside CI.
+
+The same command passed again at c98f871, with the sign-off misses listed in
+``signoff/pending`` and the flow's port buffers and slew margin in: 9 of 9
+steps in 16 min 4 s.
