@@ -26,6 +26,15 @@ module stc_dpg
   output logic signed [PSUM_W-1:0]      ps_data
 );
 
+`ifndef SYNTHESIS
+  // Assertions wait for a first reset, which a top start reaches late.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+`endif
+
   localparam int PROD_W = 16;
 
   // MULTIPLY STAGE
@@ -117,7 +126,7 @@ module stc_dpg
 
 `ifndef SYNTHESIS
   // A carried sum always meets the next record, so it is never held across a gap.
-  a_carry_used: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_carry_used: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     carry_valid |-> mul_issue);
 `endif
 

@@ -20,6 +20,15 @@ module stc_drain
   input  logic                drn_credit      // raw lane pin, registered here
 );
 
+`ifndef SYNTHESIS
+  // Assertions wait for a first reset, which a top start reaches late.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+`endif
+
   localparam int CREDIT_W = $clog2(DRN_CREDITS + 1);
 
   // TILE MARKERS
@@ -101,8 +110,10 @@ module stc_drain
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(credit_pin && !granted && (credits == CREDIT_W'(DRN_CREDITS))));
+`endif
 
   // READ RETURN
   logic       read_valid;

@@ -24,6 +24,15 @@ module stc_lane_ctrl
   input  logic [1:0] chunk_release       // last RAM read of the chunk granted
 );
 
+`ifndef SYNTHESIS
+  // Assertions wait for a first reset, which a top start reaches late.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+`endif
+
   // CHUNK SEQUENCE AND TILE STATE
   logic [3:0] fill_seq;           // chunks closed since reset
   logic [1:0] kc_active;          // kc - 1 of the tile being built
@@ -118,9 +127,9 @@ module stc_lane_ctrl
   assign chunk_full = full;
 
 `ifndef SYNTHESIS
-  a_release_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_release_full: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     ((chunk_release & ~full) == 2'b00));
-  a_fill_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_fill_free: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (fill_done |-> !full[fill_buf]));
 `endif
 

@@ -23,6 +23,15 @@ module stc_lane_in
   output logic [1:0]   cfg_kc           // kc_minus_1
 );
 
+`ifndef SYNTHESIS
+  // Assertions wait for a first reset, which a top start reaches late.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+`endif
+
   localparam int ENTRY_W = 2 + 1 + LINE_W;
 
   // PIN REGISTERS
@@ -92,8 +101,10 @@ module stc_lane_in
 
   assign pop = (act_valid && act_ready) || (wgt_valid && wgt_ready) || (cfg_valid && cfg_ready);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     !(pin_valid && (count == 3'(SPN_BUF)) && !pop));
+`endif
 
   // CREDIT RETURN
   always_ff @(posedge clk) begin

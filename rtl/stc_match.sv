@@ -37,6 +37,15 @@ module stc_match
   output logic [DPGS-1:0][4:0]                   op_col           // n of the current output
 );
 
+`ifndef SYNTHESIS
+  // Assertions wait for a first reset, which a top start reaches late.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+`endif
+
   localparam int QW = (COLQ > 1) ? $clog2(COLQ) : 1;
   localparam int HW = $clog2(COLQ + 1);
 
@@ -576,10 +585,10 @@ module stc_match
 
     // picks fill the multipliers in order
     for (genvar j = 1; j < MULTS; j++) begin : g_fill
-      a_fill_order: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      a_fill_order: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
         (sel_issue && (pick[j] != '0)) |-> (pick[j - 1] != '0));
     end
-    a_pick_count: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    a_pick_count: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       sel_issue |-> ($countones(pick_used) == ((sel_total > 6'(MULTS)) ? MULTS : int'(sel_total))));
 `endif
 

@@ -18,6 +18,15 @@ module stc_merge
   output logic [3:0][PSUM_W-1:0]  a_data
 );
 
+`ifndef SYNTHESIS
+  // Assertions wait for a first reset, which a top start reaches late.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+`endif
+
   // BANK MAP
   // Bank {m[1:0], n[1]^m[2]} puts DPG d on banks 2d and 2d+1, because DPG d only
   // holds rows with m[1:0] = d. The crossbar is therefore a straight connection.
@@ -49,14 +58,16 @@ module stc_merge
     end
   end
 
+`ifndef SYNTHESIS
   // BANK CHECKS
   for (genvar d = 0; d < 4; d++) begin : g_lane_check
-    assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
       ps_valid[d] |-> (ps_row[d][1:0] == 2'(d)));
     for (genvar e = d + 1; e < 4; e++) begin : g_pair_check
-      assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
         !(ps_valid[d] && ps_valid[e] && (bank_index[d] == bank_index[e])));
     end
   end
+`endif
 
 endmodule

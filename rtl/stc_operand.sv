@@ -36,6 +36,15 @@ module stc_operand
   input  logic [DPGS-1:0]                        col_release      // pulse, oldest entry of that DPG no longer read
 );
 
+`ifndef SYNTHESIS
+  // Assertions wait for a first reset, which a top start reaches late.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) reset_seen <= 1'b1;
+  end
+`endif
+
   localparam int QW = (COLQ > 1) ? $clog2(COLQ) : 1;
   localparam int ROW_BITS = CHUNK_K * 8;
   localparam int HALF_BITS = ROW_BITS / 2;
@@ -334,7 +343,7 @@ module stc_operand
   assign colq_user = user;
 
 `ifndef SYNTHESIS
-  a_release_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  a_release_held: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     (row_release & ~row_ready) == '0);
 `endif
 
