@@ -38,11 +38,15 @@ module stc_match
 );
 
 `ifndef SYNTHESIS
-  // Assertions wait for a first reset, which a top start reaches late.
-  logic reset_seen = 1'b0;
+  // Assertions wait for a reset held READY_DELAY edges, the interface's
+  // minimum. From a random start the top's reset pipeline may pass the lane a
+  // few low cycles that leave its neighbours unreset.
+  int low_edges = 0;
+  bit reset_seen = 1'b0;
 
   always @(posedge clk) begin
-    if (rst_n === 1'b0) reset_seen <= 1'b1;
+    low_edges <= (rst_n === 1'b0) ? low_edges + 1 : 0;
+    if (rst_n === 1'b0 && low_edges >= READY_DELAY - 1) reset_seen <= 1'b1;
   end
 `endif
 
