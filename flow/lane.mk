@@ -13,7 +13,12 @@ build/lane/cts.odb: $(call lane_hashes,build/lane/legalize.odb flow/lane/cts.tcl
 build/lane/route.odb: $(call lane_hashes,build/lane/cts.odb flow/lane/route.tcl $(LANE_LAYOUT_TCL))
 	$(call lane_layout_stage,route)
 
-build/lane/final.def: $(call lane_hashes,build/lane/route.odb flow/lane/final.tcl $(LANE_LAYOUT_TCL))
+# Setup margin for the flat timing under the top, by Vt swaps on the routed
+# database.
+build/lane/eco.odb: $(call lane_hashes,build/lane/route.odb flow/lane/eco.tcl $(LANE_LAYOUT_TCL))
+	$(call lane_layout_stage,eco)
+
+build/lane/final.def: $(call lane_hashes,build/lane/eco.odb flow/lane/final.tcl $(LANE_LAYOUT_TCL))
 	$(call lane_layout_stage,final)
 
 # GDS
@@ -25,10 +30,11 @@ build/lane/final.gds: $(call lane_hashes,build/lane/final.def flow/lane/stream.p
 
 cts-lane: build/lane/cts.odb
 route-lane: build/lane/route.odb
+eco-lane: build/lane/eco.odb
 final-lane: build/lane/final.def
 gds-lane: build/lane/final.gds
 
-.PHONY: cts-lane route-lane final-lane gds-lane
+.PHONY: cts-lane route-lane eco-lane final-lane gds-lane
 
 # MACRO POWER VIEWS
 # Run-time copies of the macro views without their own power, for the power

@@ -1,5 +1,5 @@
 source flow/lane/corners.tcl
-read_db build/lane/route.odb
+read_db build/lane/eco.odb
 set ::clock_tree_built 1
 set sdc_file constraints/stc_lane_func.sdc
 source flow/common/constraints.tcl
