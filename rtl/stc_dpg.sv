@@ -26,18 +26,27 @@ module stc_dpg
   output logic signed [PSUM_W-1:0]      ps_data
 );
 
-`ifndef SYNTHESIS
-  // Assertions wait for a reset held READY_DELAY edges, the interface's
-  // minimum. From a random start the top's reset pipeline may pass the lane a
-  // few low cycles that leave its neighbours unreset.
-  int low_edges = 0;
-  bit reset_seen = 1'b0;
+  // ASSERTION ENABLE
+  // The assertions wait for a reset held READY_DELAY edges, the interface's
+  // minimum: from a random start the top's reset pipeline may first pass the
+  // lane a few low cycles that leave its neighbours unreset. Nothing else reads
+  // these registers, so synthesis removes them.
+  logic [3:0] low_edges = '0;
+  logic       reset_seen = 1'b0;
 
-  always @(posedge clk) begin
-    low_edges <= (rst_n === 1'b0) ? low_edges + 1 : 0;
-    if (rst_n === 1'b0 && low_edges >= READY_DELAY - 1) reset_seen <= 1'b1;
+  always_ff @(posedge clk) begin
+    if (rst_n == 1'b0) begin
+      low_edges <= (low_edges == 4'(READY_DELAY)) ? low_edges : low_edges + 1'b1;
+    end else begin
+      low_edges <= '0;
+    end
   end
-`endif
+
+  always_ff @(posedge clk) begin
+    if (rst_n == 1'b0 && low_edges == 4'(READY_DELAY - 1)) begin
+      reset_seen <= 1'b1;
+    end
+  end
 
   localparam int PROD_W = 16;
 
