@@ -914,7 +914,11 @@ above the keep-out. M9 is thin, so a bump is modelled by its pad, 16 um wide,
 which feeds the M9 strap of its own net at points 2 um apart along the pad. A
 single point a bump would overstate the drop near it. The top builds M9 and M8 straps on the bump rows and columns and M7
 straps over the lanes and the spine, and connects M7 to the lanes' M6 straps.
-The lane grid has M1 rails and M5 and M6 straps.
+The lane grid has M1 and M2 rails every 0.54 um, M5 straps every 2.7 um and M6
+straps every 5.4 um. At an M5 pitch of 5.4 um the lane dropped 0.73% under the
+virus load (``runs/full_pass.rst``), most of it along the 18 nm rails between
+straps; at 2.7 um it dropped 0.385% (``runs/signoff_pass.rst``), for about 13%
+of the M5 tracks.
 
 IR budget
 ---------
