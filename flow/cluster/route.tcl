@@ -52,8 +52,11 @@ puts [format "cluster global route: setup %.1f ps (TNS %.1f), hold %.1f ps" \
   [worst_slack -max] [total_negative_slack -max] [worst_slack -min]]
 
 # REPAIR ON GLOBAL ROUTES
+# Slew is repaired to 10% inside the limit, as in the lane. Without a margin,
+# 12 pins of the scan enable tree came out of extraction up to 2.7 ps over
+# 320 ps.
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 12
 detailed_placement
