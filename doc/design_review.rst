@@ -162,16 +162,20 @@ Second review
        order.
      - The case held. The first whole top run started while the lane's run
        was still going, counted every lane at 0 mW and read 1.21% of drop from
-       the top cells alone (``runs/full_pass.rst``). A top IR run after a
-       finished lane run is still open.
+       the top cells alone (``runs/full_pass.rst``). Run after the lane's
+       power-virus run, the top counted each lane at 60.15 mW, 36.5 mW of it
+       macros, for 495 mW in all with the 292 mW of lane macros once; its drop
+       of 4.54% on VDD and 5.02% on VSS misses the top's 1.8% and is open
+       (``runs/signoff_pass.rst``).
 
 
 Runs and checks
 ===============
 
 The runs named above are runs of the testbench ``tb/stc_tb.sv``, chosen with
-``+test=NAME``. There are ten: ``sustained``, ``virus``, ``reset``, ``stall``,
-``short``, ``zeros``, ``config``, ``malformed``, ``extreme`` and ``gate``. The
+``+test=NAME``. There are twelve: ``sustained``, ``virus``, ``reset``,
+``stall``, ``short``, ``zeros``, ``config``, ``malformed``, ``extreme``,
+``gate``, ``midreset`` and ``fill``. The
 ``gate`` run makes each tile wait for the drain of its buffer while one group
 per lane holds the oldest weight column, which covers R2 and C3 at the queue's
 edges. The floorplan
