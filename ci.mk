@@ -16,7 +16,8 @@ early-cluster: $(EARLY_CLUSTER_INPUT) $(MACRO_VIEWS)
 # build/ci/logs. Three chains run side by side, because the two sign-off runs
 # with their mutants take longer than the layout chain.
 CI := build/ci
-CI_SIGNOFF_CHECKS := lock,design,bench,mutants
+# Coverage joins once the RTL is frozen.
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_STEPS := lane-flow eq-lane early-lane floorplan-lane model-tests cycle-model signoff-lane \
   signoff-cluster early-cluster
 

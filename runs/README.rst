@@ -171,6 +171,26 @@ that rests on them is an estimate.
      - 0
      - 0
      - 26,440 top cells
+   * - ``signoff_pass.rst``
+     - eb40891 (RTL 3baf568)
+     - lane
+     - GDS, ECO, whole sign-off
+     - +45.0
+     - 0.0
+     - +8.7 (FF)
+     - 27 edges over the adjusted capacity, all with free tracks
+     - 0 router markers
+     - 93,962 cells, 59.2% of the core less macros
+   * - ``signoff_pass.rst``
+     - eb40891 (RTL 3baf568)
+     - cluster
+     - GDS, whole sign-off
+     - +99.7
+     - 0.0
+     - +8.9 (FF)
+     - 31 edges over the adjusted capacity, all with free tracks
+     - 0 router markers
+     - 27,062 top cells
    * - ``ci_second.rst``
      - e9eb0d1
      - lane, PAIRS 12

@@ -156,3 +156,180 @@ the report's 36.514 mW holds that and the pins' 14 uW.
 
 The worst point moved from a clock leaf among the regfile columns at y =
 234.6 um to one at the lane's north edge, beside bank 1, on both rails.
+
+Top slew
+--------
+
+The top's whole run failed ``electrical`` on 12 pins of the scan enable tree,
+2.7 ps over the slew limit after extraction::
+
+  FAIL  electrical   11 of 13 items passed, 1834 s
+          fail slew/func/SS: 12 pins over; worst load_slew7715/A 0.3227 ns (at most 0.32), u_spine.s1_valid[4]$_DFF_P_/SE 0.3227 ns (at most 0.32)
+
+This is the lane's cause of the first pass, at the top: repair on global
+routes held slew to the limit, and extraction added the rest. The top's
+routing stage now repairs slew with the lane's 10% margin (a8f808a). The top
+rebuilt with it from its routing stage, in a separate build folder, ended at
++96.6 ps of setup at SS and +27.5 and +9.4 ps of hold at SS and FF.
+Its electrical and slack checks then passed; the one failed item is the pending
+row, which was then removed::
+
+  FAIL  electrical   13 of 14 items passed, 798 s
+          fail pending/slew/*: nothing fails under the pending row stc_cluster:electrical:slew/*: remove the row
+  PASS  slack        36 of 36 items passed, 800 s
+  figures: period_ns=0.909 setup_slack_ns=0.10089 hold_slack_ns=0.010616
+
+Top power and IR
+----------------
+
+The top's run counted each lane at the 60.15 mW of the lane's power-virus run,
+as the second review's case 4 asks, and the top's power came to 495 mW: eight
+lanes at 481 mW, 292 mW of it the lanes' macros, and about 14 mW of top
+cells::
+
+  PASS  power        3 of 3 items passed, 2285 s
+          note: each stc_lane counts with the 60.15 mW of its own run
+
+The drop then misses the top's 1.8% share by a wide margin on both rails::
+
+  FAIL  ir           0 of 2 items passed, 3133 s
+          fail drop/VDD: 4.542 % (at most 1.8), 31.8 mV at u_lane_6 (346.788, 133.833)
+          fail drop/VSS: 5.0246 % (at most 1.8), 35.2 mV at u_lane_6 (346.788, 134.217)
+
+The drop analysis draws each lane as one instance at its centre, so the eight
+worst points are the eight lane centres, the inner lanes (1, 2, 5, 6) worst.
+The top's own cells are not far behind: the worst, in the spine at (346.3,
+308.9 um), sees 3.85%. The grid as built has 1.6 um M8 and M9 straps on the
+bump rows and columns and 0.544 um M7 straps every 10 um. The bumps alternate
+nets, so each net's bumps stand 100 um apart along a row. We have not yet
+changed the grid, so we cannot say how much of the drop lies in M9 and M8 and
+how much in M7 and its vias to the lanes.
+
+The maps of both levels under the virus load are in
+``runs/pictures/ir_virus.png``, drawn by ``checks/ir_maps/ir_maps.py`` from the
+voltage files of the lane's power-virus run and of this top run (the top's
+figure check in that script failed, since the unfinished run had written no
+``report.json``). At the top only the spine's cells are drawn. Its hottest
+points lie on the spine's north and south edges at the x of the lane centres,
+where each lane's whole current enters the grid at one point. That single
+point may overstate the drop around it: the lane draws its current through 47
+M6 pins spread over its area. We have not run a drop analysis with the lane
+current spread over its pins, which would tell the two causes apart. This was
+the main finding of the pass, and it is open.
+
+Whole runs
+----------
+
+Both levels were run whole with ``signoff run ... --record``, the top with
+``-D lane_report=build/ir/lane-virus/report.json`` so that it could start
+before the lane's own run ended. Three tries were made:
+
+- The first pair, on eb40891, failed ``design`` at both levels on the
+  assertion guard (above) and was stopped.
+- The second pair, on 3baf568, ran beside the lane's sustained power run. The
+  machine's memory ran out 15 minutes in, and the kernel killed one of the
+  sign-off processes; the other run stopped with it. Neither left a result.
+- The third pair, on 3baf568 with nothing beside it (lane at ``-j 5``, top at
+  ``-j 3``), ran for 1 hour 52 minutes and was stopped before the end of this
+  pass. ``drc`` had not finished at either level: the lane's is checked on 68
+  windows, of which 42 had passed, and the top's on 639 windows (a fifth of
+  the die), of which 28 had passed after an hour. At that rate the top's drc
+  alone needs about 10 hours on 14 cores. No verdict and no
+  ``runs/signoff.csv`` row were written.
+
+The checks that finished in the third pair:
+
+========== ================================================ ==============================
+Level      Passed                                           Failed, error or unfinished
+========== ================================================ ==============================
+Lane       lock, size, design, placement, structure, grid,  error: power, ir (the build
+           equiv, crossings, lvs, coverage, bench,          of the power bench was killed
+           electrical, parasitics, slack, corners, rtl,     for memory); unfinished: drc,
+           macros, exceptions, constrained, clocks, sdc,    gatesim, mutants, goals,
+           routing                                          faults, record
+Top        lock, rebuilt, size, structure, design,          failed: electrical (fixed
+           crossings, placement, equiv, grid, macros,       since), ir; unfinished: drc,
+           bench, routing, rtl, coverage, parasitics,       mutants, levels, goals,
+           slack, corners, lvs, power, exceptions, clocks,  faults, record
+           constrained, sdc, gatesim
+========== ================================================ ==============================
+
+The lane's power and IR passed in its own power-virus run on the same GDS
+(above). The lane's gate-level check had passed every simulation that ended, 48 on
+the synthesized netlist and 30 on the final one, when the run was stopped; the
+sustained run on the final netlist gave the RTL's tile count::
+
+  FIGURE tile_cycles 2838
+
+The top's gate-level runs all passed::
+
+  PASS  gatesim      24 of 24 items passed, 3830 s
+
+The lane's rtl check proved all but a few compare points::
+
+  note: not a full proof: 171 of 69338 compare points rest on 20000 random cycles (g_dpg[0].u_dpg.product[10], ...)
+
+Own checks
+----------
+
+On the eb40891 build (``make`` targets, each at three threads):
+
+================== ====== ====================================================
+Check              Result Figures
+================== ====== ====================================================
+reset-x            PASS   no unknown control output after reset (RTL of 3baf568)
+slvt               PASS   lane 3.3% (3,129 of 93,962), top 3.7% (1,001 of 27,062)
+scan-lane          PASS   15 chains
+flat-timing        PASS   setup +22.04 ps, hold +25.13 (SS) and +8.68 ps (FF)
+clock-tree         FAIL   8 of 40 figures miss, below
+scan-cluster       PASS   125 chains
+ir-maps            none   not run: the sustained runs did not finish
+================== ====== ====================================================
+
+The clock tree check missed 8 of its 40 figures, against 26 on the 9189b7a
+build::
+
+  clock_tree: lane slow register skew 27.9 ps against 27 ps: FAIL
+  clock_tree: cluster slow register skew 34.2 ps against 27 ps: FAIL
+  clock_tree: u_lane_3/clk fast arrival and tree, from the top mean +15.2 ps against 8 ps: FAIL
+  clock_tree: u_lane_7/clk fast arrival and tree, from the top mean +15.8 ps against 8 ps: FAIL
+  clock_tree: FAIL, 8 of 40 figures miss their target
+
+At SS every lane now arrives within 3.6 ps of the top mean; at FF lanes 1, 2,
+3, 5, 6 and 7 arrive 10.0 to 15.8 ps late. The top's tree is balanced at SS,
+and its wire delay, which does not scale with the corner as the buffers do,
+takes a larger share of the far lanes' arrival at FF.
+
+RTL freeze
+----------
+
+No run of this pass calls for a further RTL change, so we declare RTL freeze
+at 3baf568. The outline and cell counts at freeze:
+
+========================================= ==================== ====================
+Figure                                    Lane                 Top
+========================================= ==================== ====================
+Outline                                   128.52 x 254.88 um   555.12 x 569.97 um
+Utilization at the floorplan              53.8%                n/a
+Cells after synthesis                     71,549               18,612 and 8 lanes
+Flops                                     22,592               6,931
+Cells after routing, fill and taps aside  93,962 and 13 macros 27,062 and 8 lanes
+========================================= ==================== ====================
+
+CI takes the coverage check at both levels from freeze on. The cluster's
+coverage check took 2 minutes 57 seconds at two cores on its own.
+
+What was not run or not finished
+--------------------------------
+
+- A whole run with a verdict at either level. DRC did not finish at either
+  level, and the top's DRC needs far longer than a working session at its
+  present speed.
+- The lane's mutants at 3baf568 (the last CI run's figures stand), and the
+  top's.
+- The sustained workload's power and IR at both levels, so no map compares it
+  with the virus run's. The lane's sustained run was stopped three times to
+  keep memory for the whole runs.
+- A top drop analysis with each lane's current spread over its supply pins.
+- A whole run of the top built with the slew margin of a8f808a. Only its
+  electrical and slack checks were run.
