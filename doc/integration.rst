@@ -94,7 +94,7 @@ rising edge only, and has no generated or divided clock.
 The cluster's clock tree is inside the block, and its Liberty view carries the
 insertion delay from the ``clk`` pin. The die's clock must fit within the 27 ps
 setup and 8 ps hold uncertainty that the cluster is closed with. On the routed
-and extracted build of commit 9189b7a the tree gives these register arrivals,
+and extracted build of commit eb40891 the tree gives these register arrivals,
 as the mean of early and late arrival (``make check-clock-tree``):
 
 .. list-table::
@@ -105,14 +105,15 @@ as the mean of early and late arrival (``make check-clock-tree``):
      - SS
      - FF
    * - Top registers, from the cluster ``clk`` pin
-     - 491.7 to 525.2 ps, mean 511.1 ps
-     - 294.5 to 316.4 ps, mean 307.3 ps
+     - 540.7 to 574.9 ps, mean 562.7 ps
+     - 326.9 to 347.3 ps, mean 339.2 ps
    * - Lane registers, from the lane ``clk`` pin
-     - 288.8 to 321.1 ps, mean 300.9 ps
-     - 172.7 to 198.2 ps, mean 183.6 ps
+     - 316.2 to 344.2 ps, mean 325.0 ps
+     - 188.4 to 207.8 ps, mean 197.6 ps
 
-The lane registers run 13.5 to 25.3 ps later than the top registers' mean,
-which the flat timing of both levels covers.
+At SS each lane's registers arrive within 3.6 ps of the top registers' mean;
+at FF they run up to 15.8 ps later. The flat timing of both levels covers both
+(``runs/signoff_pass.rst``).
 
 ``rst_n`` is synchronous to ``clk`` and is timed as an ordinary input with the
 same budget as the operand port. The cluster has no reset synchronizer, so the
@@ -170,10 +171,12 @@ the bumps to the lanes' supply pins. The lanes use 0.6% more inside, so the
 cluster as a whole stays within 2.4%, which is 3% at 1.25 times power-virus
 power. The die's own drop above the bumps is not part of this budget.
 
-The cluster's power under both workloads and its IR drop per rail are not
-measured yet, because the design has not been routed. The planned macro power
-is 292 mW for the cluster (36.5 mW a lane), and the rest of the power is not
-estimated yet.
+Under the power-virus workload a lane draws 60.15 mW (36.5 mW of it the fixed
+macro power) and the cluster 495 mW, at TT. The lane's own drop is 0.385%; the
+cluster's, with each lane counted at its own run's power, is 4.54% on VDD and
+5.02% on VSS, which misses the 1.8% above and is open
+(``runs/signoff_pass.rst``). The sustained workload's power is not measured
+yet.
 
 
 Monitor keep-out
@@ -235,14 +238,12 @@ an estimate. Power counts each macro at a fixed 2.5 mW (single-port) or 3.0 mW
 Open items
 ==========
 
-Both levels have been routed to GDS and have had a whole sign-off run on the
-build of commit 9189b7a (``runs/full_pass.rst``). The items below are open, and
-each stands in ``signoff/pending``.
+Both levels have been routed to GDS, and the RTL is frozen at 3baf568. Whole
+sign-off runs on the build of commit eb40891 were stopped before their DRC
+ended (``runs/signoff_pass.rst``). The items below are open; the misses among
+them stand in ``signoff/pending``.
 
-- Gate-level runs of the top, which fail on lane assertions that judge state
-  before the top's reset pipeline has reached the lanes
-- The lane's scan enable slew and the top's unbuffered scan ports, which the
-  flow now mends, without a whole run since
-- IR at the top with the lanes' own power counted, and the sustained
-  workload's IR maps
+- IR at the top with the lanes' own power counted (4.54% and 5.02% against
+  1.8%), and the sustained workload's IR maps
+- DRC at both levels, and a whole run with a verdict
 - The clock tree targets of the specification
