@@ -174,7 +174,7 @@ that rests on them is an estimate.
    * - ``signoff_pass.rst``
      - eb40891 (RTL 3baf568)
      - lane
-     - GDS, ECO, whole sign-off
+     - GDS, ECO, whole sign-off stopped before DRC ended
      - +45.0
      - 0.0
      - +8.7 (FF)
@@ -184,7 +184,7 @@ that rests on them is an estimate.
    * - ``signoff_pass.rst``
      - eb40891 (RTL 3baf568)
      - cluster
-     - GDS, whole sign-off
+     - GDS, whole sign-off stopped before DRC ended
      - +99.7
      - 0.0
      - +8.9 (FF)
