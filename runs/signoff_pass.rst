@@ -319,14 +319,32 @@ Cells after routing, fill and taps aside  93,962 and 13 macros 27,062 and 8 lane
 CI takes the coverage check at both levels from freeze on. The cluster's
 coverage check took 2 minutes 57 seconds at two cores on its own.
 
+CI at freeze
+------------
+
+``.ci/run`` in a fresh clone of 046fc50, with an empty ``HOME``, passed 9 of 9
+steps in 16 min 55 s::
+
+  signoff-lane     PASS   456 s
+  signoff-cluster  PASS   903 s
+  9 passed, 0 failed
+
+The sign-off steps now include coverage, with no exclusion at either level:
+
+============ ====================== ================== ======================
+Level        Lines                  Branches           Mutants (all, control)
+============ ====================== ================== ======================
+Lane         833 of 833, 100%       319 of 319, 100%   29 of 30, 17 of 20
+Top          1,071 of 1,071, 100%   417 of 417, 100%   27 of 30, 18 of 20
+============ ====================== ================== ======================
+
 What was not run or not finished
 --------------------------------
 
 - A whole run with a verdict at either level. DRC did not finish at either
   level, and the top's DRC needs far longer than a working session at its
   present speed.
-- The lane's mutants at 3baf568 (the last CI run's figures stand), and the
-  top's.
+- The mutants of the whole runs; CI's mutants at 046fc50 stand.
 - The sustained workload's power and IR at both levels, so no map compares it
   with the virus run's. The lane's sustained run was stopped three times to
   keep memory for the whole runs.
