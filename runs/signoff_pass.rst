@@ -58,8 +58,9 @@ Lane grid
 The lane's drop of 0.733% on ``VDD`` and 0.73% on ``VSS`` against its 0.6%
 share came from the M1 rails, which carried each cell's current up to 2.7 um to
 the next M5 strap. 4c8a66c halves the M5 pitch to 2.7 um, which halves that
-distance and doubles the M2 to M5 via stacks. The straps take about 13% of the
-M5 tracks instead of 7%. The routed lane lost 20 ps of setup slack to them
+distance and doubles the M2 to M5 via stacks. By strap width against the
+48 nm track pitch, the straps take about 13% of the M5 tracks instead of 7%;
+we did not measure it from the router. The routed lane lost 20 ps of setup slack to them
 (40.0 to 19.5 ps at SS) and kept 0 router violations.
 
 Lane ECO
@@ -86,8 +87,9 @@ routing::
   [INFO RSZ-0051] Resized 131 instances: 0 up, 0 up match, 0 down, 131 VT
   lane eco after: setup 45.0 ps at SS (TNS 0.0), hold 25.1 ps at SS, 8.7 ps at FF
 
-The top did not change: the lane views came out the same, and only the merged
-GDS was written again. Flat timing then passed::
+The lane views were written again and differed, so the top's floorplan and
+clock tree stages ran again; both wrote the same databases as before, so the
+later stages did not rerun and only the merged GDS was written again. Flat timing then passed::
 
   flat_timing func slow: setup 22.04 ps (TNS 0.00 ps)
   flat_timing func slow: hold 25.13 ps (TNS 0.00 ps)
@@ -351,3 +353,12 @@ What was not run or not finished
 - A top drop analysis with each lane's current spread over its supply pins.
 - A whole run of the top built with the slew margin of a8f808a. Only its
   electrical and slack checks were run.
+
+Known weaknesses
+----------------
+
+- The assertion enable (``low_edges``, ``reset_seen`` and their two
+  ``always_ff`` blocks) is the same 15 lines in seven lane modules: drain,
+  DPG, lane control, lane input, match, merge and operand. We did not move it
+  into a shared module before freeze; doing so now is an RTL change and needs
+  the bench, coverage and mutants run again.
