@@ -126,9 +126,9 @@ build/cluster/final.gds: build/cluster/final.def flow/cluster/stream.py $(LANE_V
 	  2>&1 | tee build/cluster/logs/stream.log
 
 # SUPPLY SOURCES
-# One source point a bump, on the M9 strap of its own net. The sign-off
-# configuration includes the committed copy, and its rebuilt check compares
-# that copy with this one.
+# Source points along each bump pad, on every M9 strap of its own net that the
+# pad covers. The sign-off configuration includes the committed copy, and its
+# rebuilt check compares that copy with this one.
 build/cluster/bump_sources.toml: build/cluster/bumps.tcl build/cluster/pdn.odb flow/cluster/bump_sources.py
 	python3 flow/cluster/bump_sources.py build/cluster/bumps.tcl build/cluster/pdn.def > $@
 

@@ -19,8 +19,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMP ROWS AND COLUMNS
-# Every bump row gets an M8 pair and every bump column an M9 pair, VDD first,
-# centred on the bump line, so each bump lands on a strap of its own net.
+# M8 and M9 pairs, VDD first, run at a fifth of the bump pitch, with one pair
+# centred on every bump row (M8) and column (M9), so each bump lands on a strap
+# of its own net. One pair a bump pitch gave 4.5% of drop. The offsets wrap to
+# the die edge so that the edge rows get straps too.
 set columns {}
 set rows {}
 foreach bump $bump_sites {
@@ -31,8 +33,8 @@ foreach bump $bump_sites {
 set columns [lsort -real -unique $columns]
 set rows [lsort -real -unique $rows]
 set pair_offset [expr {($bump_strap_width + $bump_strap_spacing) / 2.0}]
-set m9_offset [expr {[lindex $columns 0] - $x0 - $pair_offset}]
-set m8_offset [expr {[lindex $rows 0] - $y0 - $pair_offset}]
+set m9_offset [expr {fmod([lindex $columns 0] - $x0 - $pair_offset, $bump_strap_pitch)}]
+set m8_offset [expr {fmod([lindex $rows 0] - $y0 - $pair_offset, $bump_strap_pitch)}]
 
 # SPINE AND TOP GRID
 # The spine rails climb straight to M7 in stacked vias. Straps on M5 or M6 would
@@ -43,9 +45,9 @@ add_pdn_stripe -grid top -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid top -layer M7 -width $m7_width -pitch $m7_pitch -offset 1.0 \
   -extend_to_boundary
 add_pdn_stripe -grid top -layer M8 -width $bump_strap_width -spacing $bump_strap_spacing \
-  -pitch $bump_pitch -offset $m8_offset -extend_to_boundary
+  -pitch $bump_strap_pitch -offset $m8_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $bump_strap_width -spacing $bump_strap_spacing \
-  -pitch $bump_pitch -offset $m9_offset -extend_to_boundary
+  -pitch $bump_strap_pitch -offset $m9_offset -extend_to_boundary
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
