@@ -2,7 +2,7 @@ include tools/checks.mk
 
 CHECKS := build/checks
 OWN_CHECKS := check-reset-x check-slvt check-scan-lane check-flat-timing check-clock-tree check-scan-cluster \
-  check-ir-maps
+  check-ir-maps check-ir-top check-grid-drc
 checks_hashes = $(addprefix build/stamps/,$(addsuffix .sha256,$(1)))
 CHECK_MODELS := $(wildcard rtl/models/*.sv)
 CHECK_LANE_CHAINS = $(shell sed -n 's/.*localparam int LANE_CHAINS = \([0-9]*\);.*/\1/p' rtl/stc_pkg.sv)
@@ -61,5 +61,19 @@ check-scan-lane: $(SCAN_WORK)/chains.txt $(CHECK_CELL_FILES)
 	grep -q '^scan_lane: PASS' $(SCAN_WORK)/sim.log
 
 .PHONY: check-reset-x check-slvt check-scan-lane
+# DRC OF THE TOP'S GRID
+# The sign-off deck samples 639 windows at the top, longer than a session, so
+# the kit's rules for the layers that only the top draws (V7 to M9) run here on
+# the whole top GDS.
+GRID_DRC_GDS ?= build/cluster/final.gds
+GRID_DRC_WORK ?= $(CHECKS)/grid_drc
+
+check-grid-drc: $(GRID_DRC_GDS)
+	@mkdir -p $(GRID_DRC_WORK)
+	python3 checks/top_drc/grid_drc.py --gds $(GRID_DRC_GDS) --deck $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc \
+	  --out $(GRID_DRC_WORK) 2>&1 | tee $(GRID_DRC_WORK)/grid_drc.log
+
+.PHONY: check-grid-drc
+
 include checks/flat_timing.mk
 include checks/scan_ir.mk

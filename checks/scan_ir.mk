@@ -87,10 +87,30 @@ check-ir-maps: $(foreach run,LANE_VIRUS LANE_SUSTAINED CLUSTER_VIRUS CLUSTER_SUS
 	python3 checks/ir_maps/ir_maps.py --supply $(IR_SUPPLY_V) --png $(IR_MAPS_PNG) $(ir_lane_maps) $(ir_cluster_maps) \
 	  2>&1 | tee $(IR_RUNS)/ir_maps.log
 
+# TOP DROP WITH SPREAD LANE CURRENT
+# The sign-off drop analysis draws each lane pin's current at the pin's centre,
+# so all of it runs along the thin M6 pin from the nearest M7 strap. This own
+# analysis takes the same powers, sources and limit, and spreads each lane's
+# current over its pin shapes.
+IR_TOP_WORK ?= $(CHECKS)/ir_top
+IR_TOP_POWER_RUN ?= $(IR_RUNS)/cluster-virus
+IR_TOP_LANE_REPORT ?= $(IR_RUNS)/lane-virus/report.json
+IR_TOP_DB ?= build/cluster/final.odb
+
+check-ir-top: $(IR_TOP_POWER_RUN)/report.json $(IR_TOP_LANE_REPORT)
+	@mkdir -p $(IR_TOP_WORK)
+	rm -f $(IR_TOP_WORK)/*.csv $(IR_TOP_WORK)/*.txt
+	python3 checks/ir_top/prepare.py --instances $(IR_TOP_POWER_RUN)/power/instances.tsv \
+	  --lane-report $(IR_TOP_LANE_REPORT) --sources signoff/stc_cluster.sources.toml \
+	  --limits signoff/stc_cluster.limits.toml --out $(IR_TOP_WORK)
+	IR_TOP_DB=$(IR_TOP_DB) IR_TOP_WORK=$(IR_TOP_WORK) IR_TOP_SUPPLY=$(IR_SUPPLY_V) \
+	  $(call place_and_route,checks/ir_top/ir_top.tcl) 2>&1 | tee $(IR_TOP_WORK)/analysis.log
+	python3 checks/ir_top/judge.py --work $(IR_TOP_WORK) --supply $(IR_SUPPLY_V) 2>&1 | tee $(IR_TOP_WORK)/judge.log
+
 # The lane's maps alone, while the top is not routed.
 check-ir-maps-lane: $(IR_MAPS_LANE_VIRUS)/report.json $(IR_MAPS_LANE_SUSTAINED)/report.json
 	@mkdir -p $(IR_RUNS)
 	python3 checks/ir_maps/ir_maps.py --supply $(IR_SUPPLY_V) --png $(IR_RUNS)/ir_maps_lane.png $(ir_lane_maps) \
 	  2>&1 | tee $(IR_RUNS)/ir_maps_lane.log
 
-.PHONY: check-scan-cluster check-scan-cluster-flat check-ir-maps check-ir-maps-lane
+.PHONY: check-scan-cluster check-scan-cluster-flat check-ir-maps check-ir-maps-lane check-ir-top
