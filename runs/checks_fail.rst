@@ -44,5 +44,14 @@ the bad inputs lived in ``build/`` and none is committed.
        ``op_error`` not held, dropped beat, slow tiles, bad header taken, stale
        value for an output without a match, results kept over reset)
      - every fault failed at least one run
+   * - ``make check-ir-top``
+     - the same powers and sources with no layer resistance, then with one bump
+       a net left as the only source
+     - exit 1 on a zero drop, which the script counts as an analysis that did
+       not run; then exit 1 at 293% on both rails
+   * - ``make check-grid-drc``
+     - a small GDS drawn for the purpose, with two M8 shapes 0.3 um apart and a
+       30 nm M9 wire
+     - exit 1 on ``M8.S.8``, ``M9.W.1`` and ``M9.L.1``
 
 The bench's mutant scores are in ``runs/ci_first.rst``.
