@@ -133,14 +133,18 @@ lane-layout: build/lane/final.gds $(MACRO_VIEWS)
 cluster-layout: build/cluster/final.gds build/cluster/bump_sources.toml $(LANE_VIEW_FILES)
 
 # Only a PASS verdict passes the step. OPEN exits 0 but is not signed off.
+# SIGNOFF_RECORD=--record writes the run's main figures to runs/signoff.csv,
+# which the record check compares later runs with; commit the file after it.
+SIGNOFF_RECORD ?=
+
 signoff-lane:
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/stc_lane.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/stc_lane.verdict
+	signoff run signoff/stc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOGS)/stc_lane.verdict
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/stc_lane.verdict
 
 signoff-cluster:
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/stc_cluster.toml -j $(SIGNOFF_JOBS) 2>&1 | tee $(SIGNOFF_LOGS)/stc_cluster.verdict
+	signoff run signoff/stc_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOGS)/stc_cluster.verdict
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/stc_cluster.verdict
 
 signoff:
