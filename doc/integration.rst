@@ -157,9 +157,12 @@ Power
 
 The supply nets are ``VDD`` and ``VSS``. Bumps alternate ``VDD`` and ``VSS`` on a
 50 um grid centred on the spine, with no bump above the monitor keep-out. The
-cluster's M9 straps run on the bump columns and its M8 straps on the bump rows,
-one pair per column or row. The die's bumps connect to the M9 straps at the bump
-sites, which is where the IR analysis places its sources.
+cluster's M9 straps run north to south and its M8 straps east to west, a
+``VDD``/``VSS`` pair of 1.6 um straps every 10 um, so that one pair lies centred
+on every bump column and row. A bump's 16 um pad covers one or two M9 straps of
+its net, and the IR analysis feeds each of them at points 2 um apart under the
+pad (``signoff/stc_cluster.sources.toml``, written by
+``flow/cluster/bump_sources.py``).
 
 The top floorplan writes the fed bump sites, with their nets and coordinates, to
 ``build/cluster/bumps.tcl`` and their count to ``build/cluster/floorplan.rpt``.

@@ -911,9 +911,14 @@ Power grid and IR
 
 ``VDD`` and ``VSS`` bumps alternate at 50 um pitch over the cluster, with no bump
 above the keep-out. M9 is thin, so a bump is modelled by its pad, 16 um wide,
-which feeds the M9 strap of its own net at points 2 um apart along the pad. A
-single point a bump would overstate the drop near it. The top builds M9 and M8 straps on the bump rows and columns and M7
-straps over the lanes and the spine, and connects M7 to the lanes' M6 straps.
+which feeds each M9 strap of its own net under the pad at points 2 um apart. A
+single point a bump would overstate the drop near it. The top builds a pair of
+1.6 um M9 straps every 10 um north to south and a pair of M8 straps every 10 um
+east to west, a fifth of the bump pitch, so that one pair lies centred on every
+bump column and row, with both offsets taken from the die edge. M7 straps run
+over the lanes and the spine and connect to the lanes' M6 straps. At one pair
+on each bump row and column the top dropped 4.5% and 5.0%; the finer pitch is
+what brings it near its share (``runs/top_grid.rst``).
 The lane grid has M1 and M2 rails every 0.54 um, M5 straps every 2.7 um and M6
 straps every 5.4 um. At an M5 pitch of 5.4 um the lane dropped 0.73% under the
 virus load (``runs/full_pass.rst``), most of it along the 18 nm rails between
