@@ -175,11 +175,13 @@ cluster as a whole stays within 2.4%, which is 3% at 1.25 times power-virus
 power. The die's own drop above the bumps is not part of this budget.
 
 Under the power-virus workload a lane draws 60.15 mW (36.5 mW of it the fixed
-macro power) and the cluster 495 mW, at TT. The lane's own drop is 0.385%; the
-cluster's, with each lane counted at its own run's power, is 4.54% on VDD and
-5.02% on VSS, which misses the 1.8% above and is open
-(``runs/signoff_pass.rst``). The sustained workload's power is not measured
-yet.
+macro power) and the cluster 495 mW, at TT; under the sustained workload 63.65
+mW and 525 mW. The lane's own drop is 0.385% on ``VDD`` and 0.327% on ``VSS``.
+The cluster's, with each lane counted at its own run's power, reads 2.04% and
+2.14% in the sign-off analysis, which draws each lane pin's current at the
+pin's centre, and 0.94% and 1.37% in ``make check-ir-top``, which spreads it
+over the pin shapes (``runs/top_grid.rst``, ``runs/signoff_third.rst``). All
+power and IR figures are estimates on typical-only macro views.
 
 
 Monitor keep-out

@@ -201,3 +201,38 @@ that rests on them is an estimate.
      - n/a
      - not run
      - n/a
+   * - ``top_grid.rst``
+     - f553356 (RTL 3baf568)
+     - cluster, M8 and M9 pairs every 10 um
+     - GDS, sign-off ``power`` and ``ir``
+     - +94.4
+     - 0.0
+     - +9.8 (FF)
+     - not read
+     - not run
+     - top grid changed only
+   * - ``signoff_third.rst``
+     - f553356, built at f73eaf2
+     - lane
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +50.3
+     - 0.0
+     - +9.1 (FF)
+     - not read
+     - 0 (68 of 338 windows)
+     - 93,962 cells
+   * - ``signoff_third.rst``
+     - f553356, built at f73eaf2
+     - cluster
+     - GDS, sign-off without ``drc``
+     - +100.2
+     - 0.0
+     - +10.7 (FF)
+     - not read
+     - not run; V7 to M9 clean in ``check-grid-drc``
+     - 26,868 top cells
+
+``runs/signoff.csv`` holds the main figures of the last run recorded with
+``signoff run ... --record`` (``make signoff-lane SIGNOFF_RECORD=--record``);
+the sign-off command writes it and its ``record`` check compares later runs
+with it.
