@@ -62,9 +62,9 @@ check-scan-lane: $(SCAN_WORK)/chains.txt $(CHECK_CELL_FILES)
 
 .PHONY: check-reset-x check-slvt check-scan-lane
 # DRC OF THE TOP'S GRID
-# The sign-off deck samples 639 windows at the top, longer than a session, so
-# the kit's rules for the layers that only the top draws (V7 to M9) run here on
-# the whole top GDS.
+# The sign-off deck checks a fifth of the top's 10 um windows, so the kit's
+# rules for the layers that only the top draws (V7 to M9) run here on the whole
+# top GDS.
 GRID_DRC_GDS ?= build/cluster/final.gds
 GRID_DRC_WORK ?= $(CHECKS)/grid_drc
 

@@ -115,17 +115,29 @@ standing in::
   PASS VDD: 0.936% (6.55 mV) at clkbuf_15_17__f_clk (341.496, 268.920), 743787 pins, limit 1.8%
   PASS VSS: 1.370% (9.59 mV) at u_lane_7 (485.460, 134.217), 743787 pins, limit 1.8%
 
-The top's ``drc`` was left out. The command checks a fifth of the die's 10 um
-windows, 639 at the top, and in the second pass each took 6 to 16 minutes on
-one core, about 8 hours on 14 cores, while every run on this machine ends at 8
-hours. We started it again on its own at ``-j 6``
-(``build/signoff/cluster_drc``) beside the top run: holding the GDS to the
-database took 19 minutes and cutting the 639 windows about 7 more, before
-the first window's rules ran. The
-``stc_cluster:drc`` row is a ``tool:`` row, and ``make check-grid-drc`` runs
-the kit's rules for V7 to M9, the layers that only the top draws, on the whole
-top GDS in 16 minutes and passes. The spine's cells and its layers below V7 are
-not checked at the top; inside the lanes, the lane's own run checks a fifth of the lane's windows.
+The top's ``drc`` was left out of that run. The second pass had put it at 6
+to 16 minutes a window, from a top run that shared the machine with the
+lane's.
+We ran it on its own at ``-j 6`` (``--only drc --out
+build/signoff/cluster_drc``) beside the top run: holding the GDS to the
+database took 19 minutes and cutting the 639 windows about 7, and then each
+window took 1.2 to 1.5 minutes on one core, so the whole check needs about an
+hour and a half at ``-j 14``. We stopped it after 24 windows to start a whole
+run at ``-j 14``. Those 24 windows already hold markers of rules that stock
+blocks do not break, all in the spine, between y = 255 and 310 um:
+
+=============== ======= ==================================================
+Rule            Markers Where
+=============== ======= ==================================================
+``GCUT.AUX.1``  37      at filler cells' edges, several on one x
+``M4.W.5``      28      M4 pieces 40 nm wide, beside the same columns
+``M5.W.5``      2       one place, (330.5, 299.4 um)
+``V1.M2.EN.2``  1       (407.0, 271.0 um)
+=============== ======= ==================================================
+
+The lane's run, which checks 68 of its 338 windows, found none of these. We
+have not found the cause. ``make check-grid-drc`` runs the kit's rules for V7
+to M9 on the whole top GDS in 16 minutes and passes; it does not look below V7.
 
 Sustained workload
 ------------------
@@ -248,8 +260,9 @@ steps in 17 min 1 s, beside the lane's recorded run.
 What failed or went unchecked
 -----------------------------
 
-- The top has no whole run: ``drc`` was left out (``tool:`` row), so its
-  verdict is PARTIAL, with ``ir`` open under its ``tool:`` row.
+- The top's ``drc`` finds rules broken in the spine, cause not found; the
+  top's verdict without it is PARTIAL, with ``ir`` open under its ``tool:``
+  row.
 - ``check-ir-maps`` fails on the top's sign-off drop, and ``check-clock-tree``
   on 5 of 40 figures; both stand in ``signoff/pending``.
 - ``check-ir-top`` takes a lane's supply pins as joined through the lane, which
