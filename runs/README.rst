@@ -224,12 +224,12 @@ that rests on them is an estimate.
    * - ``signoff_third.rst``
      - f553356, built at f73eaf2
      - cluster
-     - GDS, sign-off without ``drc``
+     - GDS, whole sign-off, SIGNOFF OPEN (``ir``)
      - +100.2
      - 0.0
      - +10.7 (FF)
      - not read
-     - not run; V7 to M9 clean in ``check-grid-drc``
+     - 0 (639 of 3,192 windows)
      - 26,868 top cells
 
 ``runs/signoff.csv`` holds the main figures of the last run recorded with
