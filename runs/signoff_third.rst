@@ -24,8 +24,9 @@ Lane whole run
 The lane's GDS (SHA-256 ``b0f45e0e...``) took three tries:
 
 - The first, at ``-j 6`` beside the lane's sustained run and the flat timing
-  check, was killed by the kernel 15 minutes in when the machine's 47 GB ran
-  out: two simulator builds of 6 GB each came on top of the run's own 10 GB.
+  check, was killed by the kernel 14 minutes in when the machine's 47 GB ran
+  out: the sustained run's 10 GB simulator build and a 6 GB one of the run's
+  own came on top of the run's own 10 GB.
 - The second, at ``-j 8`` beside the sustained run alone, passed every check
   and ended ``SIGNOFF FAIL`` on ``record``, since ``runs/signoff.csv`` had no
   row for the lane yet.
@@ -146,8 +147,11 @@ figures lie within 2% of those the run without ``drc`` recorded. Reading the
 raw window reports while the run went, we took markers of ``GCUT.AUX.1``,
 ``M4.W.5``, ``M5.W.5`` and ``V1.M2.EN.2`` for misses of the spine and listed
 them in ``signoff/pending`` (a1d4edf). Each of them lay within 0.15 um of its
-window's edge, where the cut keeps whole GCUT shapes but clips GATE and the
-metals, and the command does not judge them. The row is removed.
+window's edge, where the window file holds GCUT shapes whole but GATE and the
+metals cut. The command reads only the markers away from the cut: its
+``drc/violations.txt`` lists 658,323 markers in 15 stock rules
+(``V7.M8.AUX.2`` 179,361, ``V4.M5.AUX.2`` 130,917, ``V2.M3.AUX.2`` 92,369 and
+so on) and none of those four rules. The row is removed.
 ``make check-grid-drc`` still runs the kit's rules for V7 to M9 on the whole
 top GDS, where the command samples a fifth of the windows.
 
@@ -273,7 +277,7 @@ What failed or went unchecked
 -----------------------------
 
 - The top's whole run is SIGNOFF OPEN, with ``ir`` open under its ``tool:``
-  row; neither level is signed off at the top.
+  row, so the top is not signed off.
 - ``drc`` checks 639 of the top's 3,192 windows and 68 of the lane's 338, as
   the command does; the other windows are not checked by it.
 - ``check-ir-maps`` fails on the top's sign-off drop, and ``check-clock-tree``
