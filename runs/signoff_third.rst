@@ -271,7 +271,8 @@ CI
 --
 
 ``.ci/run`` on a fresh clone of a0d8a21, with an empty ``HOME``, passed 9 of 9
-steps in 17 min 1 s, beside the lane's recorded run.
+steps in 17 min 1 s, beside the lane's recorded run, and on a fresh clone of
+8537662, alone, in 12 min 40 s.
 
 What failed or went unchecked
 -----------------------------
