@@ -44,3 +44,9 @@ load_ff = 10
 figure = "tile_pair_cycles"
 value = "bench_tile_cycles * bench_pairs"
 max = 35200
+
+# Outline at RTL freeze: two rows of four lanes, 10 um channels and the 50 um
+# spine, 555.12 x 569.97 um
+[[goal]]
+figure = "die_area_um2"
+max = 316410

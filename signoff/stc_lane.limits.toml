@@ -28,3 +28,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: the synthesized cells at 54% utilization, twice as
+# tall as wide, 128.52 x 254.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 32760
