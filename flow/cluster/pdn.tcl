@@ -48,6 +48,64 @@ add_pdn_stripe -grid top -layer M8 -width $bump_strap_width -spacing $bump_strap
   -pitch $bump_strap_pitch -offset $m8_offset -extend_to_boundary
 add_pdn_stripe -grid top -layer M9 -width $bump_strap_width -spacing $bump_strap_spacing \
   -pitch $bump_strap_pitch -offset $m9_offset -extend_to_boundary
+
+# LANE CENTRE STRAPS
+# The regular M7 pitch of 10 um does not divide the lane pitch, so some lanes
+# have no strap of a net within 4 um of their centre line, where the densest
+# multipliers draw and where the drop analysis takes each lane pin's current.
+# Each net gets one more strap there unless the regular pitch already puts one
+# within a micron.
+set m7_straps {}
+foreach net {VDD VSS} first [list $x0 [expr {$x0 + $m7_pitch / 2.0}]] {
+  for {set x [expr {$first + 1.0}]} {$x < [ord::dbu_to_microns [$core xMax]]} {set x [expr {$x + $m7_pitch}]} {
+    lappend m7_straps [list $net $x]
+  }
+}
+proc centre_strap {net centre straps gap} {
+  foreach strap $straps {
+    lassign $strap other x
+    if {$other eq $net && abs($x - $centre) <= 1.0} {
+      return {}
+    }
+  }
+  foreach shift {-0.372 0.372 -0.744 0.744 -1.116 1.116 -1.488 1.488} {
+    set x [expr {$centre + $shift}]
+    set clear 1
+    foreach strap $straps {
+      lassign $strap other other_x
+      if {$other ne $net && abs($other_x - $x) < $gap - 0.001} {
+        set clear 0
+      }
+    }
+    if {$clear} {
+      return $x
+    }
+  }
+  error "no room for a $net strap near $centre"
+}
+# A north lane and the south lane below it share a centre line.
+set centres {}
+foreach lane [get_cells -filter "ref_name == $lane_cell" *] {
+  set box [[[ord::get_db_block] findInst [get_full_name $lane]] getBBox]
+  lappend centres [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set lane_straps {}
+foreach centre [lsort -integer -unique $centres] {
+  set centre [ord::dbu_to_microns $centre]
+  foreach net {VDD VSS} {
+    set x [centre_strap $net $centre [concat $m7_straps $lane_straps] [expr {$m7_width + 0.2}]]
+    if {$x ne {}} {
+      lappend lane_straps [list $net $x]
+      puts [format "pdn: %s M7 strap at %.3f um, %.3f um from a lane centre" $net $x [expr {$x - $centre}]]
+    }
+  }
+}
+foreach strap $lane_straps {
+  lassign $strap net x
+  add_pdn_stripe -grid top -layer M7 -width $m7_width -nets $net -offset [expr {$x - $x0}] \
+    -pitch $m7_pitch -number_of_straps 1 -extend_to_boundary
+}
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch $cut_pitch_m6_m7
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch $cut_pitch_m7_m8
