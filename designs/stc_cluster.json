@@ -2,6 +2,7 @@
   "top": "stc_cluster",
   "files": [
     "rtl/stc_pkg.sv",
+    "rtl/stc_assertion_enable.sv",
     "rtl/stc_clock_gate.sv",
     "rtl/stc_sram_256x64.sv",
     "rtl/stc_sram_256x32.sv",

@@ -26,28 +26,6 @@ module stc_dpg
   output logic signed [PSUM_W-1:0]      ps_data
 );
 
-  // ASSERTION ENABLE
-  // The assertions wait for a reset held READY_DELAY edges, the interface's
-  // minimum: from a random start the top's reset pipeline may first pass the
-  // lane a few low cycles that leave its neighbours unreset. Nothing else reads
-  // these registers, so synthesis removes them.
-  logic [3:0] low_edges = '0;
-  logic       reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (rst_n == 1'b0) begin
-      low_edges <= (low_edges == 4'(READY_DELAY)) ? low_edges : low_edges + 1'b1;
-    end else begin
-      low_edges <= '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n == 1'b0 && low_edges == 4'(READY_DELAY - 1)) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
   localparam int PROD_W = 16;
 
   // MULTIPLY STAGE
@@ -138,8 +116,17 @@ module stc_dpg
   end
 
 `ifndef SYNTHESIS
+  // ASSERTION ENABLE
+  logic assertions_on;
+
+  stc_assertion_enable u_assertion_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (assertions_on)
+  );
+
   // A carried sum always meets the next record, so it is never held across a gap.
-  a_carry_used: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  a_carry_used: assert property (@(posedge clk) disable iff (!assertions_on)
     carry_valid |-> mul_issue);
 `endif
 

@@ -24,28 +24,6 @@ module stc_lane_ctrl
   input  logic [1:0] chunk_release       // last RAM read of the chunk granted
 );
 
-  // ASSERTION ENABLE
-  // The assertions wait for a reset held READY_DELAY edges, the interface's
-  // minimum: from a random start the top's reset pipeline may first pass the
-  // lane a few low cycles that leave its neighbours unreset. Nothing else reads
-  // these registers, so synthesis removes them.
-  logic [3:0] low_edges = '0;
-  logic       reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (rst_n == 1'b0) begin
-      low_edges <= (low_edges == 4'(READY_DELAY)) ? low_edges : low_edges + 1'b1;
-    end else begin
-      low_edges <= '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n == 1'b0 && low_edges == 4'(READY_DELAY - 1)) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
   // CHUNK SEQUENCE AND TILE STATE
   logic [3:0] fill_seq;           // chunks closed since reset
   logic [1:0] kc_active;          // kc - 1 of the tile being built
@@ -140,9 +118,18 @@ module stc_lane_ctrl
   assign chunk_full = full;
 
 `ifndef SYNTHESIS
-  a_release_full: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  // ASSERTION ENABLE
+  logic assertions_on;
+
+  stc_assertion_enable u_assertion_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (assertions_on)
+  );
+
+  a_release_full: assert property (@(posedge clk) disable iff (!assertions_on)
     ((chunk_release & ~full) == 2'b00));
-  a_fill_free: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  a_fill_free: assert property (@(posedge clk) disable iff (!assertions_on)
     (fill_done |-> !full[fill_buf]));
 `endif
 

@@ -23,28 +23,6 @@ module stc_lane_in
   output logic [1:0]   cfg_kc           // kc_minus_1
 );
 
-  // ASSERTION ENABLE
-  // The assertions wait for a reset held READY_DELAY edges, the interface's
-  // minimum: from a random start the top's reset pipeline may first pass the
-  // lane a few low cycles that leave its neighbours unreset. Nothing else reads
-  // these registers, so synthesis removes them.
-  logic [3:0] low_edges = '0;
-  logic       reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (rst_n == 1'b0) begin
-      low_edges <= (low_edges == 4'(READY_DELAY)) ? low_edges : low_edges + 1'b1;
-    end else begin
-      low_edges <= '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n == 1'b0 && low_edges == 4'(READY_DELAY - 1)) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
   localparam int ENTRY_W = 2 + 1 + LINE_W;
 
   // PIN REGISTERS
@@ -115,7 +93,16 @@ module stc_lane_in
   assign pop = (act_valid && act_ready) || (wgt_valid && wgt_ready) || (cfg_valid && cfg_ready);
 
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  // ASSERTION ENABLE
+  logic assertions_on;
+
+  stc_assertion_enable u_assertion_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (assertions_on)
+  );
+
+  assert property (@(posedge clk) disable iff (!assertions_on)
     !(pin_valid && (count == 3'(SPN_BUF)) && !pop));
 `endif
 

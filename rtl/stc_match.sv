@@ -37,28 +37,6 @@ module stc_match
   output logic [DPGS-1:0][4:0]                   op_col           // n of the current output
 );
 
-  // ASSERTION ENABLE
-  // The assertions wait for a reset held READY_DELAY edges, the interface's
-  // minimum: from a random start the top's reset pipeline may first pass the
-  // lane a few low cycles that leave its neighbours unreset. Nothing else reads
-  // these registers, so synthesis removes them.
-  logic [3:0] low_edges = '0;
-  logic       reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (rst_n == 1'b0) begin
-      low_edges <= (low_edges == 4'(READY_DELAY)) ? low_edges : low_edges + 1'b1;
-    end else begin
-      low_edges <= '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n == 1'b0 && low_edges == 4'(READY_DELAY - 1)) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
   localparam int QW = (COLQ > 1) ? $clog2(COLQ) : 1;
   localparam int HW = $clog2(COLQ + 1);
 
@@ -590,6 +568,15 @@ module stc_match
     assign op_wgt[d] = wgt_byte;
 
 `ifndef SYNTHESIS
+    // ASSERTION ENABLE
+    logic assertions_on;
+
+    stc_assertion_enable u_assertion_enable (
+      .clk    (clk),
+      .rst_n  (rst_n),
+      .enable (assertions_on)
+    );
+
     logic [5:0] sel_total;
 
     always_ff @(posedge sel_clk) begin
@@ -598,10 +585,10 @@ module stc_match
 
     // picks fill the multipliers in order
     for (genvar j = 1; j < MULTS; j++) begin : g_fill
-      a_fill_order: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+      a_fill_order: assert property (@(posedge clk) disable iff (!assertions_on)
         (sel_issue && (pick[j] != '0)) |-> (pick[j - 1] != '0));
     end
-    a_pick_count: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    a_pick_count: assert property (@(posedge clk) disable iff (!assertions_on)
       sel_issue |-> ($countones(pick_used) == ((sel_total > 6'(MULTS)) ? MULTS : int'(sel_total))));
 `endif
 

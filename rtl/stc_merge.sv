@@ -18,28 +18,6 @@ module stc_merge
   output logic [3:0][PSUM_W-1:0]  a_data
 );
 
-  // ASSERTION ENABLE
-  // The assertions wait for a reset held READY_DELAY edges, the interface's
-  // minimum: from a random start the top's reset pipeline may first pass the
-  // lane a few low cycles that leave its neighbours unreset. Nothing else reads
-  // these registers, so synthesis removes them.
-  logic [3:0] low_edges = '0;
-  logic       reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (rst_n == 1'b0) begin
-      low_edges <= (low_edges == 4'(READY_DELAY)) ? low_edges : low_edges + 1'b1;
-    end else begin
-      low_edges <= '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n == 1'b0 && low_edges == 4'(READY_DELAY - 1)) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
   // BANK MAP
   // Bank {m[1:0], n[1]^m[2]} puts DPG d on banks 2d and 2d+1, because DPG d only
   // holds rows with m[1:0] = d. The crossbar is therefore a straight connection.
@@ -72,12 +50,21 @@ module stc_merge
   end
 
 `ifndef SYNTHESIS
+  // ASSERTION ENABLE
+  logic assertions_on;
+
+  stc_assertion_enable u_assertion_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (assertions_on)
+  );
+
   // BANK CHECKS
   for (genvar d = 0; d < 4; d++) begin : g_lane_check
-    assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+    assert property (@(posedge clk) disable iff (!assertions_on)
       ps_valid[d] |-> (ps_row[d][1:0] == 2'(d)));
     for (genvar e = d + 1; e < 4; e++) begin : g_pair_check
-      assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+      assert property (@(posedge clk) disable iff (!assertions_on)
         !(ps_valid[d] && ps_valid[e] && (bank_index[d] == bank_index[e])));
     end
   end

@@ -36,28 +36,6 @@ module stc_operand
   input  logic [DPGS-1:0]                        col_release      // pulse, oldest entry of that DPG no longer read
 );
 
-  // ASSERTION ENABLE
-  // The assertions wait for a reset held READY_DELAY edges, the interface's
-  // minimum: from a random start the top's reset pipeline may first pass the
-  // lane a few low cycles that leave its neighbours unreset. Nothing else reads
-  // these registers, so synthesis removes them.
-  logic [3:0] low_edges = '0;
-  logic       reset_seen = 1'b0;
-
-  always_ff @(posedge clk) begin
-    if (rst_n == 1'b0) begin
-      low_edges <= (low_edges == 4'(READY_DELAY)) ? low_edges : low_edges + 1'b1;
-    end else begin
-      low_edges <= '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n == 1'b0 && low_edges == 4'(READY_DELAY - 1)) begin
-      reset_seen <= 1'b1;
-    end
-  end
-
   localparam int QW = (COLQ > 1) ? $clog2(COLQ) : 1;
   localparam int ROW_BITS = CHUNK_K * 8;
   localparam int HALF_BITS = ROW_BITS / 2;
@@ -356,7 +334,16 @@ module stc_operand
   assign colq_user = user;
 
 `ifndef SYNTHESIS
-  a_release_held: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
+  // ASSERTION ENABLE
+  logic assertions_on;
+
+  stc_assertion_enable u_assertion_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (assertions_on)
+  );
+
+  a_release_held: assert property (@(posedge clk) disable iff (!assertions_on)
     (row_release & ~row_ready) == '0);
 `endif
 
