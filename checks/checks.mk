@@ -61,6 +61,7 @@ check-scan-lane: $(SCAN_WORK)/chains.txt $(CHECK_CELL_FILES)
 	grep -q '^scan_lane: PASS' $(SCAN_WORK)/sim.log
 
 .PHONY: check-reset-x check-slvt check-scan-lane
+
 # DRC OF THE TOP'S GRID
 # The sign-off deck checks a fifth of the top's 10 um windows, so the kit's
 # rules for the layers that only the top draws (V7 to M9) run here on the whole

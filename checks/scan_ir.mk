@@ -53,10 +53,10 @@ check-scan-cluster-flat: $(SCAN_CLUSTER_WORK)/chains.txt $(CHECK_CELL_FILES)
 
 # IR MAPS OF BOTH WORKLOADS
 # The power-virus maps are those of the sign-off runs. The sustained runs give
-# power and IR alone, and the lane run adds lvs, which reads the lane GDS: the
-# top counts a lane with the power of a lane run only if that run holds the
-# GDS's digest. A run that fails its own limit still leaves its maps, which the
-# script judges.
+# power and IR alone. The lane run also runs lvs, because the top counts a lane
+# with the power of a lane run only if that run holds the digest of the lane
+# GDS. A run that fails its own limit still leaves its maps for the script to
+# judge.
 IR_RUNS := build/ir
 # Supply of the kit's typical corner, at which power and IR are judged.
 IR_SUPPLY_V ?= 0.7

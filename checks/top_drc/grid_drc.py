@@ -8,7 +8,7 @@ import sys
 import xml.etree.ElementTree as ElementTree
 from pathlib import Path
 
-# Layers that only the top draws: its grid above M7.
+# Grid layers above M7, which only the top draws
 SECTIONS = ["V7", "M8", "V8", "M9", "V9"]
 
 # The deck wants each via exactly as wide as the wire across it. A via array
@@ -40,7 +40,7 @@ def write_deck(flow_deck, path):
 
 
 def short_name(name):
-    # The deck joins two strings into some rule names: keep the rule.
+    # The deck writes some rule names twice over, so a doubled name is cut to one copy.
     name = name.strip("'").split(" : ")[0]
     half = len(name) // 2
     return name[:half] if len(name) % 2 == 0 and name[:half] == name[half:] else name
