@@ -323,7 +323,7 @@ class Lane:
         act, act_map = self._operands(base, 32)
         wgt, wgt_map = self._operands(base + 32, 64)
 
-        # match: AND of bitmaps, then multiply the matched positions only
+        # Match by ANDing the bitmaps, then multiply only the matched positions
         matched = act_map[:, None, :] & wgt_map[None, :, :]
         sums = (act[:, None, :] * wgt[None, :, :] * matched).sum(axis=2)
         counts = matched.sum(axis=2)
