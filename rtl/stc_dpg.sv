@@ -125,6 +125,7 @@ module stc_dpg
     .enable (assertions_on)
   );
 
+  // CARRY CHECK
   // A carried sum always meets the next record, so it is never held across a gap.
   a_carry_used: assert property (@(posedge clk) disable iff (!assertions_on)
     carry_valid |-> mul_issue);

@@ -111,6 +111,7 @@ module stc_drain
     .enable (assertions_on)
   );
 
+  // CREDIT CHECK
   assert property (@(posedge clk) disable iff (!assertions_on)
     !(credit_pin && !granted && (credits == CREDIT_W'(DRN_CREDITS))));
 `endif

@@ -38,7 +38,7 @@ module stc_lane_ctrl
   logic       pend_open;          // its chunk has not started filling
 
   logic [3:0] cfg_seq;
-  logic [3:0] pend_age;            // only the sign bit is read
+  logic [3:0] pend_age;           // only the sign bit is read
   logic       pend_due;
   logic       tile_start;
   logic [1:0] kc_use;
@@ -127,6 +127,7 @@ module stc_lane_ctrl
     .enable (assertions_on)
   );
 
+  // BUFFER OWNERSHIP CHECKS
   a_release_full: assert property (@(posedge clk) disable iff (!assertions_on)
     ((chunk_release & ~full) == 2'b00));
   a_fill_free: assert property (@(posedge clk) disable iff (!assertions_on)

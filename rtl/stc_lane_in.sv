@@ -102,6 +102,7 @@ module stc_lane_in
     .enable (assertions_on)
   );
 
+  // BUFFER CHECK
   assert property (@(posedge clk) disable iff (!assertions_on)
     !(pin_valid && (count == 3'(SPN_BUF)) && !pop));
 `endif

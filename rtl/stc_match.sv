@@ -583,7 +583,7 @@ module stc_match
       sel_total <= run3;
     end
 
-    // picks fill the multipliers in order
+    // PICK CHECKS
     for (genvar j = 1; j < MULTS; j++) begin : g_fill
       a_fill_order: assert property (@(posedge clk) disable iff (!assertions_on)
         (sel_issue && (pick[j] != '0)) |-> (pick[j - 1] != '0));

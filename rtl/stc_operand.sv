@@ -343,6 +343,7 @@ module stc_operand
     .enable (assertions_on)
   );
 
+  // ROW SET RELEASE CHECK
   a_release_held: assert property (@(posedge clk) disable iff (!assertions_on)
     (row_release & ~row_ready) == '0);
 `endif
