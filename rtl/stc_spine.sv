@@ -18,9 +18,9 @@ module stc_spine
 );
 
   // Lane i sits in column i % 4 from the west edge. Stage 1 sits west of the
-  // middle and feeds columns 0 and 1, stage 2 east of it feeds columns 2 and 3, so
-  // no wire between registers spans more than about half the die. Credits from
-  // columns 2 and 3 take one extra register on the way back to the counters.
+  // middle and feeds columns 0 and 1. Stage 2 sits east of it and feeds columns 2
+  // and 3, so that no wire between registers spans more than about half the die.
+  // Credits from columns 2 and 3 take one extra register on the way back.
   localparam logic [LANES-1:0] STAGE1_LANES = 8'b0011_0011;
   localparam logic [LANES-1:0] STAGE2_LANES = 8'b1100_1100;
   localparam logic [LANES-1:0] RETURN_HOP_LANES = 8'b1100_1100;

@@ -10,7 +10,7 @@ module fakeram7_256x32 (
 
   logic [31:0] mem [256];
 
-  // A write cycle leaves rd_out unchanged
+  // A write cycle leaves rd_out unchanged.
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;

@@ -10,7 +10,7 @@ module fakeram_256x64 (
 
   logic [63:0] mem [256];
 
-  // A write cycle leaves rd_out unchanged
+  // A write cycle leaves rd_out unchanged.
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;

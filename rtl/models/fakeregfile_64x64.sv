@@ -13,7 +13,7 @@ module fakeregfile_64x64 (
 
   logic [63:0] mem [64];
 
-  // Same word read and written on one edge returns the old word
+  // A word read and written on the same edge returns its old value.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
