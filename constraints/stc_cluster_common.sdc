@@ -12,7 +12,7 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # MODE
-# Scan enable is a static pin of the mode: low in functional operation, high while shifting.
+# scan_en is static in each mode, low in functional operation and high while shifting.
 set_case_analysis $scan_enable [get_ports scan_en]
 
 # PORT ELECTRICALS

@@ -17,16 +17,15 @@ set_timing_derate -early -cell_delay 0.90 $macro_cells
 set_timing_derate -late -cell_delay 1.10 $macro_cells
 
 # MODE
-# Scan enable is a static pin of the mode: low in functional operation, high while shifting.
+# scan_en is static in each mode, low in functional operation and high while shifting.
 set_case_analysis $scan_enable [get_ports scan_en]
 
 # PORT ELECTRICALS
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# Lane outputs drive the channel wires to the spine registers. A transition
-# limit here keeps the slew at the lane pins inside the top's limit once that
-# wire is added.
+# Lane outputs get a tighter transition limit, so that the slew stays inside
+# the top's limit once the channel wire to the spine register is added.
 set_max_transition 100 [all_outputs]
 
 # SPINE, DRAIN AND SCAN PORTS

@@ -1,8 +1,8 @@
-# A lane port path runs from a spine register at the top to a lane pin register.
-# 909 ps less 27 ps of setup uncertainty leaves 882 ps, which is split evenly, so
-# 440 ps are left outside the lane on every input and output.
 set period 909
 set scan_enable 0
+
+# A lane port path runs from a spine register to a lane pin register. The
+# 882 ps left after setup uncertainty are split evenly between the two levels.
 set input_budget 440
 set output_budget 440
 

@@ -1,6 +1,7 @@
-# Shift runs at 100 MHz and gives the tester 3 ns on each side of the lane.
 set period 10000
 set scan_enable 1
+
+# The tester gets 3 ns on each side of the lane.
 set input_budget 3000
 set output_budget 3000
 
