@@ -38,5 +38,22 @@ read_spef $sdc_dir/stc_cluster.spef
 # their own views of the same corner.
 write_timing_model -library_name stc_cluster_$corner -cell_name stc_cluster $out/stc_cluster_$corner.lib
 if {$corner eq "slow"} {
+  # The grid reaches the boundary only as slivers, which the abstract would
+  # give as the supply pins. The die's bumps land on the M8 and M9 straps, so
+  # those straps become supply pins too, in this session's copy alone.
+  set block [ord::get_db_block]
+  foreach net_name {VDD VSS} {
+    set bterm [$block findBTerm $net_name]
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [[$wire getTechLayer] getName] ni {M8 M9}} {
+          continue
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [$wire getTechLayer] [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
+        $pin setPlacementStatus FIRM
+      }
+    }
+  }
   write_abstract_lef -bloat_occupied_layers $out/stc_cluster.lef
 }
