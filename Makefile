@@ -162,34 +162,71 @@ signoff:
 .PHONY: lane-layout cluster-layout signoff-lane signoff-cluster signoff
 
 # HAND-OFF
-# The views that chip integration takes: GDS, netlist and SPEF of each level,
-# LEF and Liberty of each level, and an SDC for each level, mode and corner
-# with the clock arrivals written out as numbers.
+# The views that chip integration takes, from one build into one folder: GDS,
+# LEF, Liberty, netlist, SPEF and SDC of each level, the IR maps with the
+# per-instance drop and power they were drawn from, and the power-virus
+# stimulus with the activity that the sign-off power run read. The table in
+# flow/handoff.csv names every file, its source and what made it.
 HANDOFF := build/handoff
-HANDOFF_SDC := $(foreach level,lane cluster,$(foreach mode,func shift,$(foreach corner,slow fast, \
-  $(HANDOFF)/stc_$(level)_$(mode)_$(corner).sdc)))
+HANDOFF_CORNERS := slow typical fast
+CLUSTER_VIEWS := build/cluster/views
 
-$(HANDOFF)/stc_%.sdc: lane-layout cluster-layout flow/handoff_sdc.tcl
-	@mkdir -p $(@D)/logs
-	level=$(word 1,$(subst _, ,$*)) mode=$(word 2,$(subst _, ,$*)) corner=$(word 3,$(subst _, ,$*)); \
-	  HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode CORNER=$$corner HANDOFF_SDC=$@ \
-	  $(call place_and_route,flow/handoff_sdc.tcl) > $(@D)/logs/stc_$*.log 2>&1 || { tail -5 $(@D)/logs/stc_$*.log; exit 1; }
+# Side outputs of the final stages.
+build/lane/final.odb build/lane/final.v build/lane/final.spef: build/lane/final.def
+	test -f $@
 
-# The cluster's own views, one corner a session.
-$(HANDOFF)/stc_cluster_%.lib: cluster-layout flow/cluster/views.tcl
-	@mkdir -p $(@D)/logs
-	CLUSTER_VIEWS=$(HANDOFF) CLUSTER_DB=build/cluster/final.odb LANE_LEF=$(LANE_VIEWS)/stc_lane.lef CORNER=$* \
-	  $(call place_and_route,flow/cluster/views.tcl) > $(@D)/logs/views_$*.log 2>&1 || { tail -5 $(@D)/logs/views_$*.log; exit 1; }
+build/cluster/final.v build/cluster/final.spef: build/cluster/final.odb
+	test -f $@
 
-handoff: lane-layout cluster-layout $(HANDOFF_SDC) $(foreach corner,slow typical fast,$(HANDOFF)/stc_cluster_$(corner).lib)
-	cp build/lane/final.gds $(HANDOFF)/stc_lane.gds
-	cp build/lane/final.v $(HANDOFF)/stc_lane.v
-	cp build/lane/final.spef $(HANDOFF)/stc_lane.spef
-	cp $(LANE_VIEWS)/stc_lane.lef $(HANDOFF)/stc_lane.lef
-	cp $(foreach corner,slow typical fast,$(LANE_VIEWS)/stc_lane_$(corner).lib) $(HANDOFF)/
-	cp build/cluster/final.gds $(HANDOFF)/stc_cluster.gds
-	cp build/cluster/final.v $(HANDOFF)/stc_cluster.v
-	cp build/cluster/final.spef $(HANDOFF)/stc_cluster.spef
-	ls -l $(HANDOFF)
+# SDC FOR EACH LEVEL, MODE AND CORNER
+# The port delays count from the mean clock arrival at the port registers. It
+# is taken on the extracted tree of each corner and resolved to a reference
+# register, so the written SDC reads in any timer.
+HANDOFF_SDC := $(foreach level,lane cluster,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
+  build/$(level)/sdc/stc_$(level)_$(mode)_$(corner).sdc)))
+HANDOFF_SDC_TCL := flow/handoff_sdc.tcl flow/cluster/kit.tcl flow/common/constraints.tcl
+
+handoff_sdc = mkdir -p $(@D)/logs && \
+  HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SDC=$@ \
+  $(call place_and_route,flow/handoff_sdc.tcl) > $(@D)/logs/$*.log 2>&1 || { tail -5 $(@D)/logs/$*.log; exit 1; }
+
+build/lane/sdc/stc_lane_%.sdc: $(call hashes,build/lane/final.odb build/lane/final.spef $(HANDOFF_SDC_TCL) $(LANE_VIEW_SDC))
+	$(call handoff_sdc,lane)
+
+build/cluster/sdc/stc_cluster_%.sdc: $(call hashes,build/cluster/final.odb build/cluster/final.spef $(HANDOFF_SDC_TCL) \
+  $(CLUSTER_SDC_FILES) $(LANE_VIEW_FILES))
+	$(call handoff_sdc,cluster)
+
+# CLUSTER VIEWS
+# One corner a session, as for the lane. The slow session also writes the abstract.
+$(CLUSTER_VIEWS)/stc_cluster_%.lib: $(call hashes,build/cluster/final.odb flow/cluster/views.tcl flow/cluster/kit.tcl \
+  flow/common/constraints.tcl $(CLUSTER_SDC_FILES) $(LANE_VIEW_FILES))
+	@mkdir -p $(CLUSTER_VIEWS)/logs
+	CLUSTER_VIEWS=$(CLUSTER_VIEWS) CLUSTER_DB=build/cluster/final.odb LANE_LEF=$(LANE_VIEWS)/stc_lane.lef CORNER=$* \
+	  $(call place_and_route,flow/cluster/views.tcl) > $(CLUSTER_VIEWS)/logs/$*.log 2>&1 || \
+	  { tail -5 $(CLUSTER_VIEWS)/logs/$*.log; exit 1; }
+
+$(CLUSTER_VIEWS)/stc_cluster.lef: $(CLUSTER_VIEWS)/stc_cluster_slow.lib
+	test -f $@
+
+# IR MAPS
+# Drawn from the same run folders as check-ir-maps, which judges the drops. A
+# map whose drop exceeds its limit is still drawn and handed off, but any other
+# failure of the drawing script stops the hand-off.
+IR_MAP_INPUTS := $(foreach run,LANE_VIRUS LANE_SUSTAINED CLUSTER_VIRUS CLUSTER_SUSTAINED, \
+  $(foreach net,VDD VSS,$(IR_MAPS_$(run))/ir/$(net).voltage.csv))
+
+$(IR_RUNS)/maps.png: $(IR_MAP_INPUTS) checks/ir_maps/ir_maps.py
+	rm -f $@
+	python3 checks/ir_maps/ir_maps.py --supply $(IR_SUPPLY_V) --png $@ $(ir_lane_maps) $(ir_cluster_maps) \
+	  > $(IR_RUNS)/maps.log 2>&1 || ! grep '^ir maps: FAIL' $(IR_RUNS)/maps.log | grep -v ' exceeds '
+	grep -q '^ir maps: 4 rows of 2 maps' $(IR_RUNS)/maps.log
+
+# The stimulus target writes build/stimulus/stc_cluster_virus.txt.
+handoff: lane-layout cluster-layout virus-stimulus $(HANDOFF_SDC) $(CLUSTER_VIEWS)/stc_cluster.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(CLUSTER_VIEWS)/stc_cluster_$(corner).lib) $(IR_RUNS)/maps.png \
+  build/lane/final.v build/lane/final.spef build/cluster/final.v build/cluster/final.spef flow/handoff.csv
+	rm -rf $(HANDOFF)
+	python3 flow/handoff.py --table flow/handoff.csv --out $(HANDOFF)
 
 .PHONY: handoff

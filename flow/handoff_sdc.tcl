@@ -23,4 +23,16 @@ set ::clock_tree_built 1
 set sdc_file constraints/stc_${level}_$mode.sdc
 source $script_dir/common/constraints.tcl
 set_propagated_clock [all_clocks]
-write_sdc -digits 3 $::env(HANDOFF_SDC)
+set written $::env(HANDOFF_SDC).written
+write_sdc -digits 3 $written
+
+# UNITS
+# The written file takes its units from the libraries, so they are stated at
+# its top for a timer whose first library uses others.
+set source [open $written]
+set sdc [open $::env(HANDOFF_SDC) w]
+puts $sdc "set_units -time ps -capacitance fF"
+puts -nonewline $sdc [read $source]
+close $source
+close $sdc
+file delete $written
