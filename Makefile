@@ -230,3 +230,39 @@ handoff: lane-layout cluster-layout virus-stimulus $(HANDOFF_SDC) $(CLUSTER_VIEW
 	python3 flow/handoff.py --table flow/handoff.csv --out $(HANDOFF)
 
 .PHONY: handoff
+
+# READBACK
+# Every hand-off view is opened once: the abstracts and timing views in the
+# router, each SDC with its netlist and parasitics, the GDS in KLayout, and the
+# netlists and the manifest against the files.
+READBACK := build/readback
+READBACK_TIMING := $(foreach level,lane cluster,$(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS), \
+  $(READBACK)/timing_$(level)_$(mode)_$(corner).txt)))
+
+$(HANDOFF)/MANIFEST.csv:
+	@echo "$@ is missing, and make handoff writes it"; exit 1
+
+$(READBACK)/views.txt: $(HANDOFF)/MANIFEST.csv flow/handoff_readback.tcl flow/cluster/kit.tcl
+	@mkdir -p $(READBACK)/logs
+	HANDOFF=$(HANDOFF) $(call place_and_route,flow/handoff_readback.tcl) > $(READBACK)/logs/views.log 2>&1 || \
+	  { tail -5 $(READBACK)/logs/views.log; exit 1; }
+	grep '^readback' $(READBACK)/logs/views.log > $@
+
+$(READBACK)/timing_%.txt: $(HANDOFF)/MANIFEST.csv flow/handoff_timing.tcl flow/cluster/kit.tcl flow/common/constraints.tcl
+	@mkdir -p $(READBACK)/logs
+	HANDOFF=$(HANDOFF) READBACK_LEVEL=$(word 1,$(subst _, ,$*)) READBACK_MODE=$(word 2,$(subst _, ,$*)) \
+	  CORNER=$(word 3,$(subst _, ,$*)) $(call place_and_route,flow/handoff_timing.tcl) \
+	  > $(READBACK)/logs/timing_$*.log 2>&1 || { tail -5 $(READBACK)/logs/timing_$*.log; exit 1; }
+	grep '^readback' $(READBACK)/logs/timing_$*.log > $@
+
+$(READBACK)/files.txt: $(HANDOFF)/MANIFEST.csv flow/handoff_readback.py
+	@mkdir -p $(READBACK)/logs
+	python3 flow/handoff_readback.py --handoff $(HANDOFF) > $(READBACK)/logs/files.log 2>&1 || \
+	  { cat $(READBACK)/logs/files.log; exit 1; }
+	cp $(READBACK)/logs/files.log $@
+
+handoff-readback: $(READBACK)/views.txt $(READBACK_TIMING) $(READBACK)/files.txt
+	cat $^ > $(READBACK)/report.txt
+	cat $(READBACK)/report.txt
+
+.PHONY: handoff-readback
