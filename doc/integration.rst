@@ -32,9 +32,13 @@ The outline follows from the lane, which is 128.520 x 254.880 um at
 Hand-off views
 ==============
 
-``make handoff`` builds both levels if needed and collects the views in
-``build/handoff/``. None of them is committed. The cluster GDS holds the lanes'
-layout, merged from the lane GDS.
+``make handoff`` builds both levels if needed and collects every view from that
+one build in ``build/handoff/``. None of them is committed. ``MANIFEST.csv``
+in the same folder lists each file with what it is, its size and SHA-256, the
+commit that collected it (marked ``-dirty`` for a changed tree), and the make
+target or sign-off run folder that made it. The make target fails if any file
+of ``flow/handoff.csv`` is missing or empty, or if a sign-off run folder that it
+takes data from analysed another layout than the build's.
 
 .. list-table::
    :header-rows: 1
@@ -48,27 +52,58 @@ layout, merged from the lane GDS.
      - Routed lane, one extraction for all corners
    * - Lane abstract (LEF)
      - ``stc_lane.lef``
-     - Signal pins on M5, supply pins on M6
+     - Signal pins on M5 at the south edge, supply pins on M6, obstructions
+       on M1 to M6
    * - Lane timing views (Liberty)
      - ``stc_lane_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - One corner a session, written from the routed lane
    * - Cluster GDS, netlist, SPEF
      - ``stc_cluster.gds``, ``.v``, ``.spef``
      - Lanes merged into the GDS, instantiated in the netlist
-   * - Cluster abstract and timing views
-     - ``stc_cluster.lef``, ``stc_cluster_slow.lib``, ``_typical.lib``, ``_fast.lib``
+   * - Cluster abstract (LEF)
+     - ``stc_cluster.lef``
+     - Signal pins on M4 and M6 at the west and east edges, the M8 and M9
+       straps as ``VDD`` and ``VSS`` pins, obstructions on M1 to M9
+   * - Cluster timing views (Liberty)
+     - ``stc_cluster_slow.lib``, ``_typical.lib``, ``_fast.lib``
      - One corner a session, the lanes timed through their own views
    * - SDC
      - ``stc_LEVEL_MODE_CORNER.sdc``
-     - Both levels, ``func`` and ``shift``, SS and FF
+     - Both levels, ``func`` and ``shift``, SS, TT and FF
+   * - IR maps
+     - ``ir/ir_maps.png``
+     - ``VDD`` and ``VSS`` of both levels, virus and sustained workloads
+   * - Drop and power of every instance
+     - ``ir/stc_LEVEL_WORKLOAD_VDD.csv``, ``_VSS.csv``, ``_power.tsv``
+     - The data that the maps are drawn from, at TT
+   * - Power-virus stimulus
+     - ``stimulus/stc_cluster_virus.txt``
+     - The stream at the cluster's ports, from ``make virus-stimulus``
+   * - Switching activity of the virus run
+     - ``stimulus/stc_cluster_virus_activity.tcl``, ``stc_lane_virus_activity.tcl``
+     - Toggle rate and high-time share of every net, as the sign-off power
+       runs read them
 
-The power-virus stimulus is the ``virus`` run of ``tb/stc_tb.sv`` (``+test=virus``).
-It sends three dense tiles at K = 128 and takes 17,696 cycles.
+The power-virus workload is the ``virus`` run of ``tb/stc_tb.sv``
+(``+test=virus``). It sends three dense tiles at K = 128 and takes 17,696
+cycles.
+
+The abstract's supply pins cover the whole M8 and M9 straps, so that the die's
+bumps can land anywhere on them. The cluster's DEF and GDS mark only the ends
+of those straps as pins, where they meet the boundary.
 
 The SDC files in ``constraints/`` read a procedure from the sign-off installation to
 place the port delays at the mean clock arrival. The hand-off SDC is written on
 the extracted tree of each corner with that arrival resolved to a reference
-register, so it reads in any timer.
+register, so it reads in any timer. It states its units (ps and fF) on its
+first line.
+
+Every IR and power file rests on the typical-only macro views and the fixed
+macro power, and the manifest marks it as an estimate. The Liberty arcs through
+the macros are estimates too.
+
+``make handoff-readback`` opens every view once and writes
+``build/readback/report.txt`` (``runs/handoff.rst``).
 
 
 Clock and reset

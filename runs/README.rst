@@ -231,6 +231,16 @@ that rests on them is an estimate.
      - not read
      - 0 (639 of 3,192 windows)
      - 26,868 top cells
+   * - ``handoff.rst``
+     - 79e4c2b, build of f553356
+     - both levels, hand-off views
+     - views and readback
+     - +45.0 lane, +101.9 top
+     - 0.0
+     - +8.7 lane, +9.8 top (FF)
+     - n/a
+     - not run
+     - 42 files, 1,098.8 MB
 
 ``runs/signoff.csv`` holds the main figures of the last run recorded with
 ``signoff run ... --record`` (``make signoff-lane SIGNOFF_RECORD=--record``);

@@ -53,5 +53,17 @@ the bad inputs lived in ``build/`` and none is committed.
      - a small GDS drawn for the purpose, with two M8 shapes 0.3 um apart and a
        30 nm M9 wire
      - exit 1 on ``M8.S.8``, ``M9.W.1`` and ``M9.L.1``
+   * - ``make handoff-readback``
+     - a copy of the hand-off folder with ``stc_lane.lef`` cut off after
+       30,000 bytes
+     - exit 2: the abstracts and all six top SDC sessions stop on the cut
+       LEF, and the manifest check on its digest
+   * - ``flow/handoff_readback.tcl``
+     - the cluster abstract of the views session before 03a3c18, whose supply
+       pins were 0.04 um slivers at the boundary
+     - exit 1, no ``VDD`` or ``VSS`` pin on M8 or M9 runs across the block
+   * - ``make handoff``
+     - an empty ``build/stimulus/stc_cluster_virus.txt``
+     - exit 2, the stimulus is empty and no manifest is written
 
 The bench's mutant scores are in ``runs/ci_first.rst``.
