@@ -131,6 +131,12 @@ All figures are in ps, with no negative total. The lane's SS and FF figures
 equal the flow's final report (+45.0, +25.1 and +8.7 ps). The sign-off runs read
 +50.3 and +100.2 ps of setup from their own extraction.
 
+Two of the SDC files were also read once by hand in OpenSTA 3.1.0, with the
+same netlist, SPEF and Liberty files and no SDC warning. The lane's ``func``
+SDC at SS gave +45.0 and +25.1 ps, as above. The top's ``func`` SDC at FF gave
++270.6 ps of setup against the router's +259.2 ps, and the same +9.8 ps of
+hold. We have not traced the 11 ps of setup.
+
 Not checked
 -----------
 
@@ -140,7 +146,7 @@ Not checked
   run checked only in its time stamps.
 - The LEF pins were not compared with the pin shapes of the GDS, and the
   Liberty arcs not with flat timing beyond ``check-flat-timing``.
-- Each SDC was read in the router alone, not in a second timer.
+- Ten of the twelve SDC files were read in the router alone.
 - The readback reports slack and does not judge it. A sign-off run that read
   the same DEF but another GDS or netlist would not stop ``make handoff``,
   which compares only the layouts that a run read.
