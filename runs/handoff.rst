@@ -135,7 +135,10 @@ Two of the SDC files were also read once by hand in OpenSTA 3.1.0, with the
 same netlist, SPEF and Liberty files and no SDC warning. The lane's ``func``
 SDC at SS gave +45.0 and +25.1 ps, as above. The top's ``func`` SDC at FF gave
 +270.6 ps of setup against the router's +259.2 ps, and the same +9.8 ps of
-hold. We have not traced the 11 ps of setup.
+hold. Its worst setup path ends at ``res_valid`` in the router and starts at
+``rst_n`` in OpenSTA, and the two already differ by 0.5 ps at the ``clk``
+port's driving cell, so we take the 11 ps for a difference of delay
+calculation between the timers. We have not traced it further.
 
 Not checked
 -----------
