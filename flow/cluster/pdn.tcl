@@ -19,7 +19,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # BUMP ROWS AND COLUMNS
-# M8 and M9 pairs, VDD first, run at a fifth of the bump pitch, with one pair
+# M8 and M9 pairs, VDD first, run at a sixth of the bump pitch, with one pair
 # centred on every bump row (M8) and column (M9), so each bump lands on a strap
 # of its own net. One pair a bump pitch gave 4.5% of drop. The offsets wrap to
 # the die edge so that the edge rows get straps too.

@@ -32,8 +32,10 @@ set signal_layers M2-M7
 set rail_width 0.018
 set m7_width 0.544
 set m7_pitch 10.0
-set bump_strap_width 1.6         ;# M8 and M9
-set bump_strap_pitch 10.0        ;# um, M8 and M9 pairs, five to a bump pitch
+# The M8 and M9 mesh carries most of the top's drop, so its straps are as wide
+# as the deck allows and six pairs share a bump pitch.
+set bump_strap_width 2.0         ;# um, M8 and M9, the deck's widest
+set bump_strap_pitch [expr {$bump_pitch / 6.0}]
 set bump_strap_spacing 2.0       ;# um between the VDD and VSS strap of one bump row or column
 # Via cuts above M6 are spread to the spacing that the DRC deck needs, because
 # the default arrays put them too close. V7 takes the V6 pitch, which is its own
