@@ -241,6 +241,26 @@ that rests on them is an estimate.
      - n/a
      - not run
      - 42 files, 1,098.8 MB
+   * - ``top_ir.rst`` (attempt 1)
+     - c375756
+     - cluster, lane centre M7 straps
+     - GDS, sign-off ``power`` and ``ir``
+     - +84.4
+     - 0.0
+     - +7.7 (FF)
+     - not read
+     - not run
+     - top grid changed only
+   * - ``top_ir.rst`` (attempt 2)
+     - 041200a
+     - cluster, 2.0 um M8 and M9 pairs, six to a bump pitch
+     - GDS, sign-off ``power`` and ``ir``
+     - +84.4
+     - 0.0
+     - +7.2 (FF)
+     - not read
+     - not run
+     - top grid changed only
 
 ``runs/signoff.csv`` holds the main figures of the last run recorded with
 ``signoff run ... --record`` (``make signoff-lane SIGNOFF_RECORD=--record``);
