@@ -93,8 +93,9 @@ check-ir-maps: $(foreach run,LANE_VIRUS LANE_SUSTAINED CLUSTER_VIRUS CLUSTER_SUS
 # analysis takes the same powers, sources and limit, and spreads each lane's
 # current over its pin shapes.
 IR_TOP_WORK ?= $(CHECKS)/ir_top
-IR_TOP_POWER_RUN ?= $(IR_RUNS)/cluster-virus
-IR_TOP_LANE_REPORT ?= $(IR_RUNS)/lane-virus/report.json
+# The virus runs are the sign-off runs of both levels.
+IR_TOP_POWER_RUN ?= build/signoff/stc_cluster
+IR_TOP_LANE_REPORT ?= build/signoff/stc_lane/report.json
 IR_TOP_DB ?= build/cluster/final.odb
 
 check-ir-top: $(IR_TOP_POWER_RUN)/report.json $(IR_TOP_LANE_REPORT)
