@@ -46,6 +46,14 @@ reason = "scan flops are swapped in and chains stitched by location after placem
 [power]
 workload = "test=$workload"
 
+# The lane's own ports are seen only here: the cluster bench reaches the lane
+# through the top, whose reset masks the lane's first reset cycles.
+[[extra_bench]]
+top = "stc_lane_tb"
+files = ["tb/stc_lane_tb.sv"]
+plusargs = ["+test=lastword"]
+timescale = "1ns/1ps"
+
 # LANE PORT BUDGETS
 # The lane's own budgets: a spine register at the top and a lane pin register
 # each get about half of the 882 ps left after setup uncertainty.
