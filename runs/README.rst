@@ -231,6 +231,16 @@ that rests on them is an estimate.
      - not read
      - 0 (639 of 3,192 windows)
      - 26,868 top cells
+   * - ``mutant_tests.rst``
+     - a88b86b (RTL 3baf568)
+     - lane
+     - sign-off ``bench`` and ``mutants``, 29 of 30 and 18 of 20 caught
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 ``runs/signoff.csv`` holds the main figures of the last run recorded with
 ``signoff run ... --record`` (``make signoff-lane SIGNOFF_RECORD=--record``);

@@ -44,6 +44,10 @@ the bad inputs lived in ``build/`` and none is committed.
        ``op_error`` not held, dropped beat, slow tiles, bad header taken, stale
        value for an output without a match, results kept over reset)
      - every fault failed at least one run
+   * - ``tb/stc_lane_tb.sv``, ``lastword`` run
+     - a copy of ``stc_drain.sv`` with the reset taken off ``drn_last`` alone
+     - exit 1 at the one reset offset where the last drain word meets the
+       lane's reset: ``drn_last`` high while the lane is in reset
    * - ``make check-ir-top``
      - the same powers and sources with no layer resistance, then with one bump
        a net left as the only source

@@ -1,0 +1,163 @@
+Tests for the surviving lane mutants
+====================================
+
+The lane's sign-off run on the f553356 build passed its mutant bars at 29 of 30
+and 17 of 20 (``runs/signoff_third.rst``). Mutant 10 changes only power in
+functional mode. Three control mutants survived every run with no test aimed at
+them, as its ``mutants.csv`` shows::
+
+  90,control,survived,,"rtl/stc_match.sv:247: u_match.g_dpg[1].cur_spent stuck at 0 in '!cur_spent', in the logic of u_match.g_dpg[1].stay_at"
+  96,control,survived,,"rtl/stc_loader.sv:66: u_lane_in.wgt_ready stuck at 1 in 'wgt_valid && wgt_map && wgt_ready', in the logic of u_loader.take_wmap"
+  109,control,survived,,"rtl/stc_drain.sv:172: g_accum[0].u_accum.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_drain.drn_last"
+
+We worked out from the RTL what each one changes at the ports. Mutant 109 shows
+at the lane's drain port and now has a test. Mutants 90 and 96 change no
+output for any input that the specification allows, so no test can catch them.
+The sign-off command's own proof gave up on both within its 20 s limit (empty
+``proofs/proof90.log`` and ``proof96.log``). The RTL is unchanged.
+
+Mutant 109: the last drain word meets a reset
+---------------------------------------------
+
+The mutant takes the reset off ``drn_last`` alone. ``drn_last`` then loads
+``read_last`` at the lane's first reset edge. If the read of word 255 returns in
+that cycle, the port shows ``drn_last`` high for one cycle while the lane is in
+reset, against the lane port table in ``interface.rst`` (``drn_valid`` and
+``drn_last`` are low while the lane is in reset).
+
+The cluster bench cannot see this. At the top the reset reaches the result
+gather three edges before the lanes (the reset timing in ``spec.rst``), so the
+drain pin registers in ``stc_result`` are held in reset in that cycle, and a
+word's last flag is only stored with its valid bit. Nothing reaches
+``res_last``, even with a reset shorter than the interface allows. The cluster
+bench also has the twelve runs that the sign-off command allows at most, and
+may not reach inside the design.
+
+The test is therefore a bench of the lane itself, ``tb/stc_lane_tb.sv``, which
+``signoff/stc_lane.toml`` runs as an extra bench. Its ``lastword`` run works as
+follows.
+
+- It sends K = 64 tiles at 70% zeros in the lane's spine format, a
+  configuration beat first, against the four spine credits, and checks every
+  drain word and its ``drn_last``. It returns one drain credit a word.
+- From word 240 of each tile it waits 0 to 31 cycles and then holds ``rst_n``
+  low for ``READY_DELAY`` cycles, so the 32 resets land at every offset across
+  the end of the drain.
+- The lane registers ``rst_n`` at its pin and once more before use, so
+  ``drn_valid``, ``drn_last`` and ``spn_credit`` are required low from the
+  second edge that samples ``rst_n`` low until that reset has passed both
+  registers.
+- It fails if no reset cut a drain short or none came after a whole drain,
+  so that the sweep always straddles the last word. A final tile then drains
+  whole.
+
+On the design the run passes in 24,771 cycles (0.6 s)::
+
+  INFO 16 tiles cut by the reset, 16 drained before it
+  BENCH PASS
+
+Written by hand into a copy of ``stc_drain.sv``, the mutant failed the run once,
+at the single offset where the last word meets the reset, and the sign-off
+command's mutant 109 failed it the same way::
+
+  BENCH FAIL drn_last not low while the lane is in reset (cycle 9647)
+
+Mutant 90: a spent output in the match window
+---------------------------------------------
+
+``stay_at[w]`` is ``!cur_spent && block + w <= cur.top``, and the mutant drops
+``!cur_spent`` in DPG 1. ``cur_spent`` is ``!cur.any || spent``. In both cases
+the second term is already false, so ``stay`` is the same in every state
+reachable from reset.
+
+- An output with no match enters the output queue only when it closes the tile
+  (``gen_push``), so ``cur.last`` is set and ``spill`` is clear. With
+  ``cur_spent`` the window starts at stream block 8, which without a spill
+  counts no match, so ``run0`` to ``run3`` are 0 and ``stay`` takes
+  ``stay_at[4]``. Its top block is 0, and ``block + 4 <= 0`` is false.
+- ``spent`` is set only at an issue that retires the current output with a
+  spill and a new block past ``nxt.top``. In that edge ``block`` loads
+  ``new_block[2:0]``, which is greater than ``nxt.top``, and ``nxt`` becomes
+  the head. ``spent`` and ``block`` change only at an issue, and a filled queue
+  entry is never rewritten, so while ``spent`` is set ``block > cur.top`` holds,
+  and ``block + w <= cur.top`` is false for every ``w``.
+
+Mutant 96: a bitmap beat the loader is not ready for
+----------------------------------------------------
+
+The mutant drops ``wgt_ready`` from ``take_wmap``, so a weight bitmap beat at
+the head of the input buffer loads ``wmap`` and sets ``fill_busy`` while the
+loader is not ready for it: no chunk buffer is free, the chunk is closing, or
+its weights are all taken. The buffer still pops on the true ``wgt_ready``, so
+the beat stays at the head until it is taken.
+
+- ``wmap`` is read only when a value beat is taken. The spurious load writes the
+  same beat that the real take writes later, and no value beat can be taken
+  while the bitmap beat is at the head.
+- ``fill_busy`` goes high early only while the bitmap beat waits at the head,
+  and the real take sets it in both designs. ``stc_lane_ctrl`` reads it in
+  ``cfg_seq`` when a configuration beat is taken, which cannot happen while
+  the head holds a bitmap beat, and to clear ``pend_open``. The mutant can clear
+  ``pend_open`` early, and the design clears it in the cycle after the real
+  take under the same condition, since ``fill_seq`` only moves at
+  ``fill_done``. ``pend_open`` is read only through ``cfg_ready``, when a
+  configuration beat is at the head.
+- The beat after a bitmap beat is always one of its group's eight value beats,
+  because the decoder sends nine beats a group and ends a weight packet only
+  after a group's last beat. A configuration beat reaches the head at least
+  eight pops later, when both designs agree again.
+
+The mutant is therefore equal at every lane output for every stream that the top
+can send. At the lane's own ports it shows only for a configuration beat
+directly behind a bitmap beat, which breaks the nine-beat groups of the lane
+interface.
+
+The run
+-------
+
+The run was made at a88b86b (RTL 3baf568) with
+``signoff run signoff/stc_lane.toml --only bench,mutants -j 4 --out
+build/so_mut``. Both checks passed, the mutants check in 685 s. The draw is the
+same 50 mutants as in the third pass, and no mutant that was caught before
+survives. Mutants 102 and 107 were caught by ``extreme`` here and by ``short``
+in the third pass, so both runs fail on them::
+
+  PASS  bench        15 of 15 items passed, 263 s
+  PASS  mutants      2 of 2 items passed, 685 s
+          note: all: 96.7% by the design's own bench alone, which is what binds at a release
+          note: control: 85.0% by the design's own bench alone, which is what binds at a release
+
+  109,control,caught,stc_lane_tb.test=lastword,"rtl/stc_drain.sv:172: g_accum[0].u_accum.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_drain.drn_last"
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Draw
+     - Third pass (f553356)
+     - a88b86b
+   * - All
+     - 29 of 30
+     - 29 of 30
+   * - Control
+     - 17 of 20
+     - 18 of 20
+   * - Survivors
+     - 10, 90, 96, 109
+     - 10, 90, 96
+
+The cluster bench, which shares ``tb/stc_tb.sv`` but not the lane bench, was run
+at the same commit with ``signoff run signoff/stc_cluster.toml --only bench -j 4
+--out build/so_cluster_bench`` and passed 15 of 15 items in 93 s.
+
+What was not checked
+--------------------
+
+- An extra bench does not count at a release. A ``--release`` run judges the
+  lane at 17 of 20 control mutants, with 109 a survivor again, which still
+  meets its bar.
+- The arguments for 90 and 96 were made by reading the RTL. No tool proved
+  either mutant equal within the whole lane.
+- The lane bench runs one seed at K = 64 and returns drain credits at once. It
+  is not run in the simulator of ``tools/``, nor is the cluster bench.
+- Other draws (``--seed``) were not run.
