@@ -82,7 +82,9 @@ First review
        registers were never reset.
      - medium
      - The internal reset is ORed into every clock-gate enable.
-     - Reset run with every spine stage full, four-state reset simulation
+     - Reset run with every spine stage full, four-state reset simulation,
+       lane bench ``lastword`` run (a lane reset at each of 32 offsets across
+       the end of a drain)
    * - R8
      - At ``PAIRS`` = 24 the single-port line memories needed 384 slots per
        chunk against 367 cycles of compute, so the scaled limit of 1,467 cycles
@@ -178,9 +180,18 @@ The runs named above are runs of the testbench ``tb/stc_tb.sv``, chosen with
 ``gate``, ``midreset`` and ``fill``. The
 ``gate`` run makes each tile wait for the drain of its buffer while one group
 per lane holds the oldest weight column, which covers R2 and C3 at the queue's
-edges. The floorplan
-check script is ``flow/check_floorplan.tcl``, which holds both levels to the
-floorplan and scan rules. The placed lane is also checked by
+edges.
+
+The lane bench ``tb/stc_lane_tb.sv`` drives the lane's own ports and has one
+run, ``lastword``. The cluster's reset reaches the top three edges before the
+lanes, so the top cannot see what a lane's drain port does in its first reset
+cycles. The ``lastword`` run resets the lane at each offset from sixteen words
+before the end of a drain until after its last word, and holds ``drn_valid``,
+``drn_last`` and ``spn_credit`` low while the lane is in reset. The lane's
+sign-off configuration runs it as an extra bench.
+
+The floorplan check script is ``flow/check_floorplan.tcl``, which holds both
+levels to the floorplan and scan rules. The placed lane is also checked by
 ``flow/lane/ci_checks.tcl`` for its macros, supply pins, constraints and
 unconstrained endpoints.
 
@@ -204,6 +215,11 @@ their runs on the final netlists and the routed design.
        most 482 cycles in the sustained run. In the virus run dense tiles at
        K = 128 follow each other every 5,462 cycles against the ideal 5,461.
      - ``runs/model.rst``, sustained and virus runs
+   * - R7
+     - In the ``lastword`` run 16 of 32 lane resets cut a drain short and 16
+       came after its last word. The drain and credit ports stayed low in every
+       reset, and the tile after the last reset drained whole and correct.
+     - ``runs/mutant_tests.rst``
    * - R8
      - The line port no longer limits any value, but fill does. ``PAIRS`` = 24
        misses its limit (1,771 against 1,467 cycles), because the operand port
