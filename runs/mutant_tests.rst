@@ -82,6 +82,15 @@ reachable from reset.
   entry is never rewritten, so while ``spent`` is set ``block > cur.top`` holds,
   and ``block + w <= cur.top`` is false for every ``w``.
 
+We also proved this by k-induction on ``stc_match`` alone, outside the flow,
+with SymbiYosys on a scratch copy whose two clock gates were replaced by the
+enables they stand for. The copy asserts, for every DPG after a first reset,
+the invariants above and that ``stay`` with the mutant's ``stay_at`` equals
+``stay`` whenever the head entry is valid. All 44 assertions passed in base
+case and induction at depth 3 in 21 s. With the ``new_block[2:0] > nxt.top``
+term taken out of ``spent``, a bounded run failed the invariant on ``block``
+and the ``stay`` assertion within five cycles, so the proof is not vacuous.
+
 Mutant 96: a bitmap beat the loader is not ready for
 ----------------------------------------------------
 
@@ -106,9 +115,13 @@ the beat stays at the head until it is taken.
   because the decoder sends nine beats a group and ends a weight packet only
   after a group's last beat. A configuration beat reaches the head at least
   eight pops later, when both designs agree again.
+- A bitmap beat can also sit at the head while the lane is in reset, and the
+  mutant loads it into ``wmap``, which has no reset. After the reset the first
+  weight beat is again a bitmap beat, which reloads ``wmap`` before any value
+  beat is taken.
 
 The mutant is therefore equal at every lane output for every stream that the top
-can send. At the lane's own ports it shows only for a configuration beat
+can send, since all of them keep the nine-beat groups. At the lane's own ports it shows only for a configuration beat
 directly behind a bitmap beat, which breaks the nine-beat groups of the lane
 interface.
 
@@ -148,7 +161,11 @@ in the third pass, so both runs fail on them::
 
 The cluster bench, which shares ``tb/stc_tb.sv`` but not the lane bench, was run
 at the same commit with ``signoff run signoff/stc_cluster.toml --only bench -j 4
---out build/so_cluster_bench`` and passed 15 of 15 items in 93 s.
+--out build/so_cluster_bench`` and passed 15 of 15 items in 93 s. A lane run of
+``lock``, ``design`` and ``coverage`` at the same commit passed ``design`` (14 of
+14 items) and ``coverage`` (833 of 833 lines and 319 of 319 branches). Its
+``lock`` failed on both limits files, which main changed after this clone was
+taken (f06c491).
 
 What was not checked
 --------------------
@@ -156,8 +173,13 @@ What was not checked
 - An extra bench does not count at a release. A ``--release`` run judges the
   lane at 17 of 20 control mutants, with 109 a survivor again, which still
   meets its bar.
-- The arguments for 90 and 96 were made by reading the RTL. No tool proved
-  either mutant equal within the whole lane.
-- The lane bench runs one seed at K = 64 and returns drain credits at once. It
-  is not run in the simulator of ``tools/``, nor is the cluster bench.
+- Mutant 90 was proved equal in ``stc_match`` alone, not in the whole lane,
+  and the proof is a scratch run that is not in the flow. Mutant 96 rests on
+  the argument above. A scratch attempt to prove it on the input buffer, the
+  loader and the lane control together, with the nine-beat groups as an
+  assumption, did not finish.
+- The lane bench runs one seed at K = 64 and returns drain credits at once.
+  Like the cluster bench it runs in Verilator under the sign-off command and
+  not in the simulator.
+- ``gatesim`` was not run, so the lane bench has not run on a netlist.
 - Other draws (``--seed``) were not run.
