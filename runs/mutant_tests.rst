@@ -167,6 +167,24 @@ at the same commit with ``signoff run signoff/stc_cluster.toml --only bench -j 4
 ``lock`` failed on both limits files, which main changed after this clone was
 taken (f06c491).
 
+A configuration inside a tile
+-----------------------------
+
+Reading ``stc_lane_ctrl`` for mutant 96 showed a case that the configuration
+timing of ``interface.rst`` leaves open. A configuration sent inside a tile
+binds to the next chunk, but applies only at the next tile start. Once that
+chunk has started filling, a second configuration waits at the head of the
+input buffer until the first is applied. If the second one is sent between
+tiles, the next tile's first chunk, whose start would apply the first copy, is
+behind it, so the lane stops for good and only a reset frees it.
+
+A scratch run of the lane bench, not committed, sent a K = 128 tile with a
+configuration between its two chunks and another after its second chunk, then
+a K = 64 tile. After 30,000 cycles the lane had drained the first tile (256
+words) and taken 4 of the second tile's 105 beats, one spine buffer's worth,
+and no more. The cluster bench sends no configuration inside a tile, and the RTL
+is frozen, so the case stands as an open item in ``signoff/pending``.
+
 What was not checked
 --------------------
 
