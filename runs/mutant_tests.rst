@@ -195,9 +195,13 @@ What was not checked
   and the proof is a scratch run that is not in the flow. Mutant 96 rests on
   the argument above. A scratch attempt to prove it on the input buffer, the
   loader and the lane control together, with the nine-beat groups as an
-  assumption, did not finish.
+  assumption, did not finish in 30 minutes.
 - The lane bench runs one seed at K = 64 and returns drain credits at once.
   Like the cluster bench it runs in Verilator under the sign-off command and
   not in the simulator.
-- ``gatesim`` was not run, so the lane bench has not run on a netlist.
+- ``gatesim`` was not run. The lane bench was run by hand on the lane's
+  synthesized and final netlists of the f553356 build, as flattened by that
+  build's sign-off run, from three random starts and from all ones, and passed
+  all eight runs, in 4 to 5 s each on the synthesized netlist and 29 to 38 s on
+  the final one.
 - Other draws (``--seed``) were not run.
