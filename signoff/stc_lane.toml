@@ -46,8 +46,8 @@ reason = "scan flops are swapped in and chains stitched by location after placem
 [power]
 workload = "test=$workload"
 
-# The lane's own ports are seen only here: the cluster bench reaches the lane
-# through the top, whose reset masks the lane's first reset cycles.
+# The lane's own ports are judged only by this bench, because the top's reset
+# hides the lane's first reset cycles from the cluster bench.
 [[extra_bench]]
 top = "stc_lane_tb"
 files = ["tb/stc_lane_tb.sv"]
