@@ -60,6 +60,7 @@ set clock_skew_limit 20
 set clock_sink_slew 60
 set clock_tree_options [list -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_size 24 -sink_clustering_max_diameter 20]
+set extraction_rules $platform_dir/rcx_patterns.rules
 source tools/clock_tree.tcl
 
 set before [llength [[ord::get_db_block] getInsts]]

@@ -41,6 +41,7 @@ set clock_skew_limit 25
 set clock_sink_slew 60
 set clock_tree_options [list -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_L \
   -sink_clustering_size 24 -sink_clustering_max_diameter 20]
+set extraction_rules $platform/rcx_patterns.rules
 source tools/clock_tree.tcl
 clock_tree_synthesis {*}$clock_tree_options
 
