@@ -39,8 +39,14 @@ foreach inst [$block getInsts] {
 set buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_skew_limit 25
 set clock_sink_slew 60
+# No tree wire runs further than 45 um between two cells. Left to itself the
+# builder drove one 117 um wire from the root buffer to the middle of the
+# lane, 19 ps that stay the same from SS to FF while cell delay falls to 0.55.
+# That much wire in every lane register's path makes the lane's insertion
+# scale less between corners than the top registers' latency, which moves
+# every lane pin late at FF against the top.
 set clock_tree_options [list -buf_list $buffers -root_buf BUFx16f_ASAP7_75t_L \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 20]
+  -sink_clustering_size 24 -sink_clustering_max_diameter 20 -distance_between_buffers 45]
 set extraction_rules $platform/rcx_patterns.rules
 source tools/clock_tree.tcl
 clock_tree_synthesis {*}$clock_tree_options
