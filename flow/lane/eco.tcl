@@ -42,4 +42,28 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "lane eco: $swapped cells swapped to another Vt"
 lane_slacks after
 
+# NETS LEFT WITHOUT WIRES
+# The repair takes the detailed wires off a net that it changes in any other
+# way than the swap (on one build, the scan net behind a swapped flop, while
+# it tried a hold cell). Such nets are routed again from their guides, since
+# extraction stops on an open net.
+proc unwired_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend names [$net getName]
+  }
+  return $names
+}
+set unwired [unwired_nets]
+puts "lane eco: [llength $unwired] nets without wires after the repair [lrange $unwired 0 9]"
+if {[llength $unwired]} {
+  detailed_route -top_routing_layer M6 -output_drc build/lane/reports/eco_drc.rpt -verbose 1
+  set unwired [unwired_nets]
+  if {[llength $unwired]} {
+    error "lane eco: [llength $unwired] nets still without wires: [lrange $unwired 0 9]"
+  }
+}
+
 write_db build/lane/eco.odb
