@@ -14,16 +14,21 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # LANE INSERTION DELAY
-# The tree builder balances each lane clock pin against the top registers with
-# the lane's own tree delay added, as the view states it in its clock tree path
-# arcs. A routed lane's view gives that delay against the slew at its clk pin,
-# read here at the 40 ps that the tree's leaves come to.
-set lane_pin_slew 40.0
-proc view_insertion {lib_file slew} {
-  set text [read [open $lib_file]]
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([-0-9.,]+)"\)} \
-      $text -> template values]} {
-    error "$lib_file: no clock tree path on the clock pin"
+# The lane view gives the lane's own tree as min and max clock tree path arcs,
+# tabled by the slew at its clk pin. As in the port budgets, the midpoint of the
+# two stands for the lane's register arrival. The tree builder reads the arcs
+# itself.
+set view_texts {}
+proc view_insertion {lib_file type slew} {
+  if {![dict exists $::view_texts $lib_file]} {
+    set channel [open $lib_file]
+    dict set ::view_texts $lib_file [read $channel]
+    close $channel
+  }
+  set text [dict get $::view_texts $lib_file]
+  set pattern [string map [list TYPE $type] {timing_type : TYPE;\s*cell_rise\((\w+)\) \{\s*values\("([-0-9.,]+)"\)}]
+  if {![regexp $pattern $text -> template values]} {
+    error "$lib_file: no $type arc on the clock pin"
   }
   set values [split $values ,]
   if {$template eq "scalar"} {
@@ -37,18 +42,20 @@ proc view_insertion {lib_file slew} {
   for {set i 1} {$i < [llength $index]} {incr i} {
     set low [lindex $index [expr {$i - 1}]]
     set high [lindex $index $i]
-    if {$slew <= $high} {
+    if {$slew <= $high || $i == [llength $index] - 1} {
       set fraction [expr {($slew - $low) / ($high - $low)}]
       set before [lindex $values [expr {$i - 1}]]
       return [expr {$before + $fraction * ([lindex $values $i] - $before)}]
     }
   }
-  return [lindex $values end]
 }
-set lane_insertion [dict create \
-  slow [view_insertion $::env(LANE_LIB) $lane_pin_slew] \
-  fast [view_insertion [string map {_slow.lib _fast.lib} $::env(LANE_LIB)] $lane_pin_slew]]
-puts "clock tree: lane view insertion delay $lane_insertion ps (slow, fast)"
+set lane_views [dict create slow $::env(LANE_LIB) fast [string map {_slow.lib _fast.lib} $::env(LANE_LIB)]]
+proc lane_insertion {corner slew} {
+  set view [dict get $::lane_views $corner]
+  expr {([view_insertion $view min_clock_tree_path $slew] + [view_insertion $view max_clock_tree_path $slew]) / 2.0}
+}
+puts [format "clock tree: lane view insertion delay at 20 ps %.1f ps (slow), %.1f ps (fast)" \
+  [lane_insertion slow 20.0] [lane_insertion fast 20.0]]
 
 # TREE
 # The spine runs 550 um from the clk pin at the west edge, so the root buffer
@@ -77,23 +84,58 @@ estimate_parasitics -placement
 # TREE REPORT
 # Each lane pin is held against the mean arrival at the top registers, the
 # reference of the port budgets, with the view's insertion delay added.
-proc late_arrival {pin corner} {
+proc clock_arrival {pin corner} {
   with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no rising clock arrival at $pin"
+    error "no rising clock arrival at [get_full_name $pin]"
   }
   return [expr {($early + $late) / 2.0}]
 }
 
+proc pin_slew {pin corner} {
+  with_output_to_variable text [list report_slews -scenes $corner -digits 3 $pin]
+  if {![regexp {\^ ([-0-9.]+):([-0-9.]+)} $text -> low high]} {
+    error "no rising slew at [get_full_name $pin]"
+  }
+  return $high
+}
+
+# Registers as the clock tree targets count them: neither macros, lanes nor
+# clock gates.
+proc register_mean {corner} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} continue
+    set outputs [get_pins -of_objects $cell -filter "direction == output"]
+    if {1 in [lmap output $outputs {sta::is_clock $output}]} continue
+    set total [expr {$total + [clock_arrival $pin $corner]}]
+    incr count
+  }
+  expr {$total / $count}
+}
+
+proc lane_offset {lane corner} {
+  set pin [get_pins $lane/clk]
+  set inside [lane_insertion $corner [pin_slew $pin $corner]]
+  expr {[clock_arrival $pin $corner] + $inside - [dict get $::register_means $corner]}
+}
+
+set lanes {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq $lane_cell} {
+    lappend lanes [$inst getName]
+  }
+}
+set lanes [lsort $lanes]
+set register_means [dict create slow [register_mean slow] fast [register_mean fast]]
 set report [open $reports/cts_lanes.rpt w]
 foreach corner {slow fast} {
-  set mean [mean_clock_arrival clk $corner]
-  puts $report [format "%s: mean top register arrival %.1f ps" $corner $mean]
-  foreach lane [lsort [lmap cell [get_cells u_lane_*] {get_full_name $cell}]] {
-    set arrival [late_arrival [get_pins $lane/clk] $corner]
-    set inside [dict get $lane_insertion $corner]
-    puts $report [format "%s: %s/clk %.1f ps, with the lane tree %.1f ps, %+.1f ps from the mean" \
-      $corner $lane $arrival [expr {$arrival + $inside}] [expr {$arrival + $inside - $mean}]]
+  puts $report [format "%s: mean top register arrival %.1f ps" $corner [dict get $register_means $corner]]
+  foreach lane $lanes {
+    puts $report [format "%s: %s/clk %.1f ps, with the lane tree %+.1f ps from the mean" \
+      $corner $lane [clock_arrival [get_pins $lane/clk] $corner] [lane_offset $lane $corner]]
   }
 }
 close $report
