@@ -150,11 +150,11 @@ foreach flavour {R L SL} {
   }
 }
 set register_pad_delay 19.0                       ;# ps at SS, a BUFx12f with one load
-# Routed and extracted, the lane pins came out later than estimated: over
-# five builds by 0 to 7 ps at SS on the three nearer columns, 3 ps on
-# average, and by 5 to 13 ps on the far east column, 8 ps on average, and
-# at FF by about 0.65 of that. The columns are aimed by these means.
-set lane_trunk_route_delay {3.0 3.0 3.0 8.0}      ;# ps at SS, west to east
+# Routed and extracted, the lane pins came out later than estimated after
+# the repair, by about 2 ps at SS on the three nearer columns and 7 ps on the
+# far east column, and at FF by about 0.65 of that. The columns are aimed by
+# these amounts.
+set lane_trunk_route_delay {2.0 2.0 2.0 7.0}      ;# ps at SS, west to east
 set lane_trunk_route_fast 0.65
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -418,14 +418,20 @@ foreach round {1 2} {
   settle
 }
 # The column driver and the last pad are sized together.
-foreach column $column_xs {
-  lassign [dict get $taps $column] net driver_input
-  set driver [lindex [lmap pin [[[lindex [dict get $columns $column] 0] getNet] getITerms] {
+proc aim_column {column} {
+  set driver [lindex [lmap pin [[[lindex [dict get $::columns $column] 0] getNet] getITerms] {
     expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]}
   }] 0]
-  set driver_sizes [expr {[string match INV* [[$driver getMaster] getName]] ? $lane_inverter_sizes : $lane_pad_sizes}]
-  set pads [expr {[dict exists $column_pads $column] ? [dict get $column_pads $column] : {}}]
-  set pad_sizes [expr {[llength $pads] ? $lane_pad_sizes : [list none]}]
+  set driver_sizes $::lane_pad_sizes
+  if {[string match INV* [[$driver getMaster] getName]]} {
+    set driver_sizes $::lane_inverter_sizes
+  }
+  set pads {}
+  set pad_sizes [list none]
+  if {[dict exists $::column_pads $column]} {
+    set pads [dict get $::column_pads $column]
+    set pad_sizes $::lane_pad_sizes
+  }
   set best {}
   foreach driver_size $driver_sizes {
     $driver swapMaster [[ord::get_db] findMaster $driver_size]
@@ -444,6 +450,10 @@ foreach column $column_xs {
   if {$pad_size ne "none"} {
     [lindex $pads end] swapMaster [[ord::get_db] findMaster $pad_size]
   }
+}
+
+foreach column $column_xs {
+  aim_column $column
 }
 settle
 foreach column $column_xs {
@@ -504,9 +514,26 @@ puts [format "cluster clock tree, before repair: setup %.1f ps (TNS %.1f), hold 
 repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 12
+detailed_placement
 
+# The repair and its legalization moved the far lanes 5 ps later at SS on one
+# build, so the lane columns are aimed again on the repaired placement.
+unset_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
+settle
+foreach column $column_xs {
+  aim_column $column
+}
+set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+foreach column $column_xs {
+  foreach pin [dict get $columns $column] {
+    set lane [[$pin getInst] getName]
+    puts [format "lane clock trunk, repaired: %s %+.1f ps at SS, %+.1f ps at FF" \
+      $lane [lane_offset $lane slow] [lane_offset $lane fast]]
+  }
+}
 
 write_db $out/cts.odb
 write_def $out/cts.def
