@@ -150,10 +150,10 @@ foreach flavour {R L SL} {
   }
 }
 set register_pad_delay 19.0                       ;# ps at SS, a BUFx12f with one load
-# Routed and extracted, the lane pins came out later than estimated after
-# the repair, by about 2 ps at SS on the three nearer columns and 7 ps on the
-# far east column, and at FF by about 0.65 of that. The columns are aimed by
-# these amounts.
+# Routed and extracted, the lane pins came out later than the tree stage had
+# estimated: by 0 to 7 ps at SS on the three nearer columns and by 5 to 13 ps
+# on the far east column over seven builds, and at FF by about 0.65 of that.
+# Each column is aimed early by the amount below.
 set lane_trunk_route_delay {2.0 2.0 2.0 7.0}      ;# ps at SS, west to east
 set lane_trunk_route_fast 0.65
 set block [ord::get_db_block]
@@ -516,8 +516,8 @@ repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 12
 detailed_placement
 
-# The repair and its legalization moved the far lanes 5 ps later at SS on one
-# build, so the lane columns are aimed again on the repaired placement.
+# The repair's legalization moves trunk cells, so the lane columns are aimed
+# again on the repaired placement.
 unset_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
 settle
 foreach column $column_xs {
