@@ -495,17 +495,20 @@ FF, with 5% OCV on cells and nets and 10% on the macros' typical-only views.
 Clock tree targets
 ------------------
 
-Each level has its own tree, built with a 25 ps skew bound on estimated wires.
-The top balances every lane ``clk`` pin so that the pin arrival plus the lane's
-own tree, as the lane view states it, meets the mean arrival at the top
-registers. Latency is taken at each register clock pin as the mean of early and
-late arrival, which is the reference of the port budgets. Macros, clock gates
-and lanes are not counted as registers, and skew is the spread of the latency
-over the registers of a level. Utilization is the standard-cell area, taps
-included and fillers left out, over the core area less the macros in the lane
-and less the lanes at the top. Because the top's channels, margins and keep-out
-hold no rows, utilization is also taken over the row area, and both figures are
-held to the limit. The routed levels must meet these targets at SS and FF.
+Each level has its own tree, built with a 25 ps skew bound (20 ps at the top)
+on wires estimated from the kit's extraction rules, and the lane's tree wires
+run at most 45 um between cells. The top feeds the lane ``clk`` pins from its
+tree's first branch point by a trunk of their own, so that the pin arrival plus
+the lane's own tree, as the lane view states it, meets the mean arrival at the
+top registers at SS and FF alike. Latency is taken at each register clock pin
+as the mean of early and late arrival, which is the reference of the port
+budgets. Macros, clock gates and lanes are not counted as registers, and skew
+is the spread of the latency over the registers of a level. Utilization is the
+standard-cell area, taps included and fillers left out, over the core area less
+the macros in the lane and less the lanes at the top. Because the top's
+channels, margins and keep-out hold no rows, utilization is also taken over the
+row area, and both figures are held to the limit. The routed levels must meet
+these targets at SS and FF.
 
 .. list-table::
    :header-rows: 1

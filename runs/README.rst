@@ -231,6 +231,26 @@ that rests on them is an estimate.
      - not read
      - 0 (639 of 3,192 windows)
      - 26,868 top cells
+   * - ``clock_tree.rst``
+     - 73d82e2, rebuilt from synthesis
+     - lane
+     - GDS, clock tree check, sign-off slack, clocks and electrical
+     - +49.9
+     - 0.0
+     - +9.5 (FF)
+     - not read
+     - 0 (router)
+     - 16,104 um2 cells
+   * - ``clock_tree.rst``
+     - eec03b9, rebuilt from synthesis
+     - cluster
+     - GDS, clock tree check
+     - +75.2 (flow)
+     - 0.0
+     - +9.3 (FF, flow)
+     - not read
+     - 0 (router)
+     - 4,666 um2 top cells
 
 ``runs/signoff.csv`` holds the main figures of the last run recorded with
 ``signoff run ... --record`` (``make signoff-lane SIGNOFF_RECORD=--record``);
