@@ -163,6 +163,7 @@ Top flow final, setup at SS             +94.4 ps                +75.2 ps
 Top flow final, hold at SS and FF       +27.5, +9.8 ps          +27.0, +9.3 ps
 Top sign-off, setup, func               +100.2 ps               +101.3 ps
 Top sign-off, hold at SS and FF         +26.4, +10.7 ps         +26.6, +4.6 ps
+Top sign-off, clock skew, port skew     35.0, 15.5 ps           18.4, 6.7 ps
 ======================================= ======================= =======================
 
 The lane figures after are from ``signoff run signoff/stc_lane.toml --only
@@ -171,8 +172,8 @@ slack,clocks,electrical -j 4`` on the 73d82e2 lane, which passed all three
 eec03b9.
 
 The top figures after are from ``signoff run signoff/stc_cluster.toml --only
-slack,clocks,electrical -j 4`` on the eec03b9 build: slack passed 36 items and
-electrical 13 in both modes at SS and FF. Its worst hold at FF, in func and
+slack,clocks,electrical -j 4`` on the eec03b9 build, which passed all three
+(36, 10 and 13 items) with every mode at SS and FF. Its worst hold at FF, in func and
 shift alike, runs from ``scan_in[60]`` into ``u_lane_4`` at the lane's pin
 (+4.6 ps), the same path as in flat timing.
 
@@ -185,6 +186,14 @@ from that mean::
 
   u_lane_4/u_operand.g_row_dpg[3].g_pass[1].g_row[1].g_half[1].half_data[45]$_DFF_P_/SI
       455.6 data arrival time, 455.3 data required time, 0.4 slack (MET)
+
+The top was built again at b30794b, whose tree stage differs from eec03b9's
+in comments only, and ``make check-clock-tree`` gave the same 40 figures.
+
+The runs took, at 4 threads on the shared machine: the lane from its tree
+stage to GDS about 7 minutes, the top from its floorplan to GDS about 4, the
+clock tree check 20 seconds, flat timing 9 minutes, and the sign-off slack,
+clocks and electrical checks 60 minutes for the lane and 22 for the top.
 
 What was not checked
 --------------------
