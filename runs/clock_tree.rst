@@ -112,8 +112,8 @@ Lane ECO
 
 The rebuilt lane stopped in its final stage: extraction found
 ``_003033_``, a scan net behind a flop that the ECO had swapped to SLVT, with
-no wires. The ECO's repair had tried a hold cell there and left the net
-unrouted (``This repair removed the detailed wires of 1 net(s)``). The ECO now
+no wires. The ECO's repair had tried a hold cell there and, as its log said,
+taken the net's detailed wires off without routing it again. The ECO now
 routes again any net with two or more pins and no wire before it writes the
 database, and stops if one is left.
 
