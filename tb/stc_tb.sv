@@ -35,6 +35,7 @@ module stc_tb;
     TILE_EXTREME_RANDOM,
     TILE_LONE_GROUP,
     TILE_SPILL,
+    TILE_VIRUS,
     TILE_CONFIG
   } tile_kind_t;
 
@@ -142,6 +143,7 @@ module stc_tb;
   int tiles_received [LANES];
   int tile_first_cycle [LANES][$];
   int tile_last_cycle [LANES][$];
+  longint tile_pairs [LANES][$];           // matched positions of every tile sent
   int tile_serial;
   int lane_kc [LANES];
   int idle_cycles;
@@ -595,6 +597,7 @@ module stc_tb;
     int row;
     int column;
     int sum;
+    longint pairs;
 
     stale = '0;
     for (int i = 0; i < LANES; i++)
@@ -612,12 +615,19 @@ module stc_tb;
       column = index % COLS;
       if (!lanes[lane])
         continue;
+      if (index % TILE_WORDS == 0)
+        pairs = 0;
       sum = 0;
-      for (int k = 0; k < CHUNK_K * kc; k++)
+      for (int k = 0; k < CHUNK_K * kc; k++) begin
         sum += int'(act_values[lane][row][k]) * int'(wgt_values[column][k]);
+        if (act_values[lane][row][k] != 0 && wgt_values[column][k] != 0)
+          pairs++;
+      end
       expect_words[lane].push_back(sum);
-      if (index % TILE_WORDS == TILE_WORDS - 1)
+      if (index % TILE_WORDS == TILE_WORDS - 1) begin
         expect_tile[lane].push_back(tile_serial);
+        tile_pairs[lane].push_back(pairs);
+      end
     end
     tile_serial++;
   endfunction
@@ -628,6 +638,52 @@ module stc_tb;
       act_values[index / (ROWS * K_MAX)][(index / K_MAX) % ROWS][index % K_MAX] = sparse_value(act_zero_percent);
     for (int index = 0; index < COLS * K_MAX; index++)
       wgt_values[index / K_MAX][index % K_MAX] = sparse_value(wgt_zero_percent);
+  endfunction
+
+  // Each 8-value block splits its positions into two random halves, the same
+  // for every row and column. Activation zeros fall in one half and weight
+  // zeros in the other, a fixed count a block, so every row meets every column
+  // in exactly 8 - act_zeros - wgt_zeros positions a block. The four groups
+  // then have equal work on every column and never drift apart, while the
+  // bitmaps, and with them the match masks, change from block to block.
+  function automatic void fill_virus(int act_zeros, int wgt_zeros);
+    int order [8];
+    int place;
+    int held;
+    for (int block = 0; block < K_MAX / 8; block++) begin
+      for (int e = 0; e < 8; e++)
+        order[e] = e;
+      for (int e = 7; e > 0; e--) begin
+        place = random_below(e + 1);
+        held = order[e];
+        order[e] = order[place];
+        order[place] = held;
+      end
+
+      for (int line = 0; line < LANES * ROWS; line++) begin
+        logic [3:0] zeros;
+        zeros = zero_slots(act_zeros);
+        for (int e = 0; e < 8; e++)
+          act_values[line / ROWS][line % ROWS][8 * block + order[e]] =
+            (e < 4 && zeros[e]) ? 8'sd0 : nonzero_value();
+      end
+
+      for (int column = 0; column < COLS; column++) begin
+        logic [3:0] zeros;
+        zeros = zero_slots(wgt_zeros);
+        for (int e = 0; e < 8; e++)
+          wgt_values[column][8 * block + order[e]] =
+            (e >= 4 && zeros[e - 4]) ? 8'sd0 : nonzero_value();
+      end
+    end
+  endfunction
+
+  function automatic logic [3:0] zero_slots(int count);
+    logic [3:0] slots;
+    slots = '0;
+    while ($countones(slots) < count)
+      slots[random_below(4)] = 1'b1;
+    return slots;
   endfunction
 
   // Row r belongs to dot-product group r % 4, so one density per group makes
@@ -738,6 +794,8 @@ module stc_tb;
 
     if (request.kind == TILE_EXTREME || request.kind == TILE_EXTREME_RANDOM)
       fill_extreme_random(int'(request.act_zero));
+    else if (request.kind == TILE_VIRUS)
+      fill_virus(int'(request.act_zero) * 8 / 100, int'(request.wgt_zero) * 8 / 100);
     else
       fill_random(int'(request.act_zero), int'(request.wgt_zero));
 
@@ -916,45 +974,56 @@ module stc_tb;
   endtask
 
   task automatic run_virus();
-    int tiles = 3;
-    int kc = 2;
-    int ideal;
+    int tiles = 13;
+    int kc = 1;
+    int zero_percent = 25;
+    longint ideal;
+    longint shortest = 0;
+    longint pairs;
     int spacing;
     int span;
     int steady;
     int drain;
 
+    void'($value$plusargs("virus_tiles=%d", tiles));
+    void'($value$plusargs("virus_kc=%d", kc));
+    void'($value$plusargs("virus_zero=%d", zero_percent));
+    pad_garbage = 1'b1;
     for (int i = 0; i < tiles; i++)
-      tile(TILE_RANDOM, 8'hFF, kc, 0, 0);
+      tile(TILE_VIRUS, 8'hFF, kc, zero_percent, zero_percent);
     wait_done("virus");
     check_tile_count(tiles);
 
-    ideal = ROWS * COLS * CHUNK_K * kc / PAIRS;
     drain = 0;
     for (int lane = 0; lane < LANES; lane++) begin
+      pairs = 0;
       for (int i = 1; i < tile_last_cycle[lane].size(); i++) begin
         spacing = tile_last_cycle[lane][i] - tile_last_cycle[lane][i-1];
-        $display("INFO lane %0d tile %0d cycles %0d, four accumulates a cycle give %0d",
-                 lane, i, spacing, ideal);
+        ideal = (tile_pairs[lane][i] + PAIRS - 1) / PAIRS;
+        pairs += tile_pairs[lane][i];
+        $display("INFO lane %0d tile %0d cycles %0d, %0d matched pairs at %0d a cycle give %0d",
+                 lane, i, spacing, tile_pairs[lane][i], PAIRS, ideal);
         if (100 * spacing > 103 * ideal || 100 * spacing < 97 * ideal)
           fail($sformatf("lane %0d tile %0d took %0d cycles, not within 3%% of %0d",
                          lane, i, spacing, ideal));
+        if (i == 1 || ideal < shortest)
+          shortest = ideal;
       end
-      drain = max_of(drain, check_drain(lane, ideal));
+      drain = max_of(drain, check_drain(lane, int'(shortest)));
 
-      // With no zeros every window is full and the groups cannot drift, and no
-      // bubble is allowed between chunks, so the steady tiles must run at four
-      // accumulates a cycle. The 0.1% margin covers the result port interleave.
+      // Every window holds at least MULTS matches and the groups have equal
+      // work on every column, and no bubble is allowed between chunks, so the
+      // steady tiles must issue PAIRS matched pairs every cycle. The 0.1%
+      // margin covers the result port interleave.
       steady = tile_last_cycle[lane].size() - 1;
       if (steady < 1)
         continue;
       span = tile_last_cycle[lane][steady] - tile_last_cycle[lane][0];
-      if (longint'(1000) * span * PAIRS >
-          longint'(1000 + DENSE_MARGIN_PERMILLE) * steady * ROWS * COLS * CHUNK_K * kc)
-        fail($sformatf("lane %0d took %0d cycles for %0d dense tiles, more than %0d per mille over full rate",
-                       lane, span, steady, DENSE_MARGIN_PERMILLE));
+      if (longint'(1000) * span * PAIRS > longint'(1000 + DENSE_MARGIN_PERMILLE) * pairs)
+        fail($sformatf("lane %0d took %0d cycles for %0d matched pairs, more than %0d per mille over full rate",
+                       lane, span, pairs, DENSE_MARGIN_PERMILLE));
     end
-    $display("INFO longest drain %0d cycles against a tile of %0d", drain, ideal);
+    $display("INFO longest drain %0d cycles against a tile of %0d", drain, shortest);
     if (cycle > VIRUS_CYCLE_LIMIT)
       fail($sformatf("power-virus run took %0d cycles", cycle));
   endtask
