@@ -135,6 +135,26 @@ module stc_tb;
   int release_edge;
   bit release_seen;
 
+  // stimulus file
+  bit stimulus_print;
+  int stimulus_file;                       // open while the run replays a file
+  int stimulus_lines;
+  string stimulus_name;
+  longint unsigned result_digest;
+  int line_cycle;
+  logic line_rst_n;
+  logic line_op_valid;
+  logic [255:0] line_op_data;
+  logic line_res_ready;
+  logic line_scan_en;
+  logic [SCAN_W-1:0] line_scan_in;
+  logic line_op_ready;
+  logic line_op_error;
+  logic line_res_valid;
+  logic [2:0] line_res_lane;
+  logic line_res_last;
+  logic [255:0] line_res_data;
+
   // scoreboard
   tile_request_t tile_requests [$];
   int unsigned expect_words [LANES][$];
@@ -211,6 +231,8 @@ module stc_tb;
   function automatic void bench_cycle();
     cycle++;
     sampled_rst_n = rst_n;
+    if (stimulus_file != 0)
+      replay_line();
 
     if (reset_request > 0) begin
       rst_n = 1'b0;
@@ -218,6 +240,8 @@ module stc_tb;
     end else begin
       rst_n = 1'b1;
     end
+    if (stimulus_file != 0)
+      rst_n = line_rst_n;
 
     while (tile_requests.size() > 0)
       build_tile(tile_requests.pop_front());
@@ -226,6 +250,12 @@ module stc_tb;
     check_error_flag();
     drive_operands();
     monitor_results();
+    if (stimulus_file != 0) begin
+      scan_en = line_scan_en;
+      scan_in = line_scan_in;
+    end
+    if (stimulus_print)
+      print_stimulus();
     watch_progress();
   endfunction
 
@@ -284,6 +314,8 @@ module stc_tb;
 
   // OPERAND DRIVER
   function automatic void drive_operands();
+    bit held;
+    held = op_valid && !op_taken && !op_flush && sampled_rst_n && reset_judged;
     if (op_taken || op_flush)
       op_valid = 1'b0;
     op_flush = 1'b0;
@@ -294,6 +326,12 @@ module stc_tb;
         op_data = op_queue.pop_front();
         op_current_bad = op_bad_queue.pop_front();
       end
+    end
+    if (stimulus_file != 0) begin
+      if (held && (line_op_valid !== 1'b1 || line_op_data !== op_data))
+        fail("stimulus drops or changes a beat before op_ready takes it");
+      op_valid = line_op_valid;
+      op_data = line_op_data;
     end
 
     op_taken = op_valid && (op_ready === 1'b1) && rst_n && reset_judged;
@@ -319,6 +357,8 @@ module stc_tb;
       res_ready = 1'b1;
     else
       res_ready = chance(res_ready_percent);
+    if (stimulus_file != 0)
+      res_ready = line_res_ready;
 
     res_taken = (res_valid === 1'b1) && res_ready && rst_n;
     res_stalled = (res_valid === 1'b1) && !res_ready && rst_n && reset_judged;
@@ -342,6 +382,7 @@ module stc_tb;
       fail("unknown value in a result beat");
       return;
     end
+    add_to_digest({4'd0, res_lane, res_last, res_data});
 
     lane = int'(res_lane);
     if (expect_words[lane].size() == 0) begin
@@ -372,6 +413,57 @@ module stc_tb;
     end else begin
       beat_in_tile[lane] = beat + 1;
     end
+  endfunction
+
+  function automatic void add_to_digest(logic [263:0] beat);
+    for (int i = 0; i < 33; i++) begin
+      result_digest = result_digest ^ 64'(beat[8*i +: 8]);
+      result_digest = result_digest * 64'h0000_0100_0000_01B3;
+    end
+  endfunction
+
+  // STIMULUS FILE
+  // A line holds the inputs driven at this falling edge, then the outputs as
+  // the edge found them.
+  function automatic void print_stimulus();
+    $display("STIMULUS %0d %b %b %h %b %b %h %b %b %b %0d %b %h", cycle, rst_n, op_valid, op_data,
+             res_ready, scan_en, scan_in, op_ready, op_error, res_valid, res_lane, res_last, res_data);
+  endfunction
+
+  function automatic bit read_line();
+    string text;
+    int fields;
+    while ($fgets(text, stimulus_file) != 0) begin
+      if (text.len() < 2 || text[0] == "#")
+        continue;
+      fields = $sscanf(text, "%d %b %b %h %b %b %h %b %b %b %d %b %h", line_cycle, line_rst_n,
+                       line_op_valid, line_op_data, line_res_ready, line_scan_en, line_scan_in,
+                       line_op_ready, line_op_error, line_res_valid, line_res_lane, line_res_last,
+                       line_res_data);
+      if (fields != 13)
+        fail($sformatf("stimulus line %0d has %0d of 13 fields", stimulus_lines + 1, fields));
+      stimulus_lines++;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The outputs are held to the file once reset has been judged, since
+  // before that a four-state run and a two-state run differ.
+  function automatic void replay_line();
+    if (!read_line()) begin
+      fail($sformatf("stimulus ended before cycle %0d", cycle));
+      finish_run();
+    end
+    if (line_cycle != cycle)
+      fail($sformatf("stimulus line %0d is for cycle %0d", stimulus_lines, line_cycle));
+    if (!reset_judged)
+      return;
+    if (op_ready !== line_op_ready || op_error !== line_op_error || res_valid !== line_res_valid)
+      fail($sformatf("op_ready, op_error and res_valid are %b%b%b, the stimulus has %b%b%b",
+                     op_ready, op_error, res_valid, line_op_ready, line_op_error, line_res_valid));
+    else if (res_valid === 1'b1 && {res_lane, res_last, res_data} !== {line_res_lane, line_res_last, line_res_data})
+      fail("result beat differs from the stimulus");
   endfunction
 
   // WATCHDOG
@@ -973,9 +1065,11 @@ module stc_tb;
       fail($sformatf("tile_cycles %0d x pairs %0d exceeds %0d", worst, PAIRS, TILE_PAIR_LIMIT));
   endtask
 
+  // A tile drains in about 512 cycles on the shared result port, within 60% of
+  // the tile, so a match unit of more than 16 pairs takes two chunks a tile.
   task automatic run_virus();
     int tiles = 13;
-    int kc = 1;
+    int kc = (PAIRS > 16) ? 2 : 1;
     int zero_percent = 25;
     longint ideal;
     longint shortest = 0;
@@ -1231,6 +1325,12 @@ module stc_tb;
       $display("INFO %0d failures not printed", errors - MESSAGE_LIMIT);
     $display("INFO test %s seed %0d cycles %0d operand beats %0d result beats %0d",
              test_name, seed, cycle, op_beats_taken, res_beats_taken);
+    $display("INFO result digest %016h", result_digest);
+    if (stimulus_file != 0) begin
+      if (read_line())
+        fail($sformatf("stimulus goes on after cycle %0d", cycle));
+      $display("INFO stimulus lines %0d", stimulus_lines);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1291,6 +1391,21 @@ module stc_tb;
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hBF58_476D_1CE4_E5B9);
     if (rng_state == 0)
       rng_state = 64'd1;
+    result_digest = 64'hCBF2_9CE4_8422_2325;
+    stimulus_lines = 0;
+    stimulus_file = 0;
+    stimulus_print = $test$plusargs("stimulus_out");
+    if (stimulus_print) begin
+      $display("STIMULUS # stc_tb +test=%s +seed=%0d", test_name, seed);
+      $display("STIMULUS # cycle rst_n op_valid op_data res_ready scan_en scan_in op_ready op_error res_valid res_lane res_last res_data");
+    end
+    if ($value$plusargs("stimulus_in=%s", stimulus_name)) begin
+      stimulus_file = $fopen(stimulus_name, "r");
+      if (stimulus_file == 0) begin
+        fail($sformatf("cannot read stimulus %s", stimulus_name));
+        finish_run();
+      end
+    end
     bench_ready = 1'b1;
 
     wait_cycles(POWER_UP_CYCLES + 1);
