@@ -2,7 +2,7 @@ include tools/checks.mk
 
 CHECKS := build/checks
 OWN_CHECKS := check-reset-x check-slvt check-scan-lane check-flat-timing check-clock-tree check-scan-cluster \
-  check-ir-maps check-ir-top check-grid-drc
+  check-ir-maps check-ir-top check-grid-drc check-virus-replay
 checks_hashes = $(addprefix build/stamps/,$(addsuffix .sha256,$(1)))
 CHECK_MODELS := $(wildcard rtl/models/*.sv)
 CHECK_LANE_CHAINS = $(shell sed -n 's/.*localparam int LANE_CHAINS = \([0-9]*\);.*/\1/p' rtl/stc_pkg.sv)
@@ -77,3 +77,4 @@ check-grid-drc: $(GRID_DRC_GDS)
 
 include checks/flat_timing.mk
 include checks/scan_ir.mk
+include checks/virus_stimulus.mk
