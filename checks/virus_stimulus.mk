@@ -38,6 +38,6 @@ check-virus-replay: $(VIRUS_STIMULUS)
 	  if [ -z "$$($(call replay_summary,$(VIRUS_REPLAY_LOG)))" ] || \
 	    ! diff <($(call replay_summary,$(STIMULUS)/virus.log)) <($(call replay_summary,$(VIRUS_REPLAY_LOG))); then \
 	    echo "virus replay: FAIL, the results differ from the run that wrote the stimulus"; exit 1; fi; \
-	  echo "virus replay: PASS, $$(grep -o 'cycles [0-9]*' $(VIRUS_REPLAY_LOG)), $$($(call replay_summary,$(VIRUS_REPLAY_LOG)) | tail -1 | cut -d' ' -f2-)"
+	  echo "virus replay: PASS, as written:" $$($(call replay_summary,$(VIRUS_REPLAY_LOG)) | cut -d' ' -f2-)
 
 .PHONY: virus-stimulus check-virus-replay
