@@ -53,5 +53,12 @@ the bad inputs lived in ``build/`` and none is committed.
      - a small GDS drawn for the purpose, with two M8 shapes 0.3 um apart and a
        30 nm M9 wire
      - exit 1 on ``M8.S.8``, ``M9.W.1`` and ``M9.L.1``
+   * - ``make check-virus-replay``
+     - a copy of the virus stimulus with one hex digit of ``op_data`` changed
+       in line 3052, a payload beat that ``op_ready`` takes in that cycle
+       (``VIRUS_REPLAY_INPUT=build/stimulus/bad_beat.txt``)
+     - exit 1, bench failed with 22 errors: lane 2 tile 3 row 3 results
+       differ from the reference and from the file from cycle 6089 on, and the
+       result digest changed to ``7c408e7474d8eebf``
 
 The bench's mutant scores are in ``runs/ci_first.rst``.
