@@ -201,8 +201,9 @@ their runs on the final netlists and the routed design.
      - ``runs/model.rst``, sustained run
    * - R4
      - The drain takes 505 cycles in the model (18% to 29% of the tile) and at
-       most 482 cycles in the sustained run. In the virus run dense tiles at
-       K = 128 follow each other every 5,462 cycles against the ideal 5,461.
+       most 482 cycles in the sustained run. In the virus run tiles at K = 64
+       with four matches a block follow each other every 1,366 cycles, as
+       their matched pairs give at 12 a cycle, and drain in 505 (37%).
      - ``runs/model.rst``, sustained and virus runs
    * - R8
      - The line port no longer limits any value, but fill does. ``PAIRS`` = 24

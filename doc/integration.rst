@@ -62,8 +62,8 @@ layout, merged from the lane GDS.
      - ``stc_LEVEL_MODE_CORNER.sdc``
      - Both levels, ``func`` and ``shift``, SS and FF
 
-The power-virus stimulus is the ``virus`` run of ``tb/stc_tb.sv`` (``+test=virus``).
-It sends three dense tiles at K = 128 and takes 17,696 cycles.
+The power-virus stimulus goes with the views as a text file of the cluster's
+ports, described under Power-virus stimulus below.
 
 The SDC files in ``constraints/`` read a procedure from the sign-off installation to
 place the port delays at the mean clock arrival. The hand-off SDC is written on
@@ -174,14 +174,156 @@ the bumps to the lanes' supply pins. The lanes use 0.6% more inside, so the
 cluster as a whole stays within 2.4%, which is 3% at 1.25 times power-virus
 power. The die's own drop above the bumps is not part of this budget.
 
-Under the power-virus workload a lane draws 60.15 mW (36.5 mW of it the fixed
-macro power) and the cluster 495 mW, at TT; under the sustained workload 63.65
-mW and 525 mW. The lane's own drop is 0.385% on ``VDD`` and 0.327% on ``VSS``.
-The cluster's, with each lane counted at its own run's power, reads 2.04% and
-2.14% in the sign-off analysis, which draws each lane pin's current at the
-pin's centre, and 0.94% and 1.37% in ``make check-ir-top``, which spreads it
-over the pin shapes (``runs/top_grid.rst``, ``runs/signoff_third.rst``). All
-power and IR figures are estimates on typical-only macro views.
+Under the power-virus workload a lane draws 62.03 mW (36.5 mW of it the fixed
+macro power) and the cluster 512.0 mW, at TT (aa3440b, ``runs/virus_stimulus.rst``);
+under the sustained workload 63.65 mW and 525 mW (``runs/signoff_third.rst``).
+The sustained run draws the most, so IR must be judged at both workloads. The
+lane's own drop is 0.385% on ``VDD`` and 0.327% on ``VSS`` under both. The
+cluster's, with each lane counted at its own run's power, reads 2.10% and
+2.21% under the virus and 2.16% and 2.27% under the sustained run in the
+sign-off analysis, which draws each lane pin's current at the pin's centre. In
+``make check-ir-top``, which spreads that current over the pin shapes, it reads
+0.98% and 1.41% under the virus and 0.97% and 1.45% under the sustained run
+(``runs/top_grid.rst``, ``runs/virus_stimulus.rst``). All power and IR figures
+are estimates on typical-only macro views.
+
+
+Power-virus stimulus
+====================
+
+``make virus-stimulus`` writes ``build/stimulus/stc_cluster_virus.txt``. It is
+the ``virus`` run of ``tb/stc_tb.sv`` on the RTL, with the seed and plusargs of
+the sign-off bench (``+test=virus +period_ns=0.909``, seed 1). The sign-off
+power analysis simulates the same bench run on the netlists, so this is the
+port stream whose activity gave the power and IR figures. Its netlist runs
+printed the same cycle count, beat counts and result digest
+(``b7d8a4fec7984114``) as the RTL run that writes the file. The specification
+describes the operands (Power-virus workload). The run takes 19,068 cycles,
+takes 4,291 operand beats and returns 6,656 result beats.
+
+The file has one line a cycle, with the fields separated by single spaces.
+Lines that start with ``#`` are comments, and the first two name the run and
+the fields. Line c holds the inputs that are driven at the falling edge of
+cycle c, which rising edge c + 1 registers, and the outputs as they stand at
+that falling edge. Rising edge c is at (c - 0.5) x 0.909 ns and falling edge c
+at c x 0.909 ns. Before line 1 every input is low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 10 12 52
+
+   * - Field
+     - Port
+     - Width
+     - Direction
+     - Radix
+   * - 1
+     - cycle
+     - 
+     - 
+     - decimal, from 1
+   * - 2
+     - ``rst_n``
+     - 1
+     - in
+     - binary
+   * - 3
+     - ``op_valid``
+     - 1
+     - in
+     - binary
+   * - 4
+     - ``op_data``
+     - 256
+     - in
+     - hexadecimal, 64 digits, bit 255 first
+   * - 5
+     - ``res_ready``
+     - 1
+     - in
+     - binary
+   * - 6
+     - ``scan_en``
+     - 1
+     - in
+     - binary
+   * - 7
+     - ``scan_in``
+     - 125
+     - in
+     - hexadecimal, 32 digits, bit 124 first
+   * - 8
+     - ``op_ready``
+     - 1
+     - out
+     - binary
+   * - 9
+     - ``op_error``
+     - 1
+     - out
+     - binary
+   * - 10
+     - ``res_valid``
+     - 1
+     - out
+     - binary
+   * - 11
+     - ``res_lane``
+     - 3
+     - out
+     - decimal
+   * - 12
+     - ``res_last``
+     - 1
+     - out
+     - binary
+   * - 13
+     - ``res_data``
+     - 256
+     - out
+     - hexadecimal, 64 digits, bit 255 first
+
+``rst_n`` is low for lines 1 to 20, and ``op_ready`` first rises at line 30.
+The outputs of lines 1 and 2 are unknown (``x``) because the four-state run
+starts the registers unknown. ``scan_en`` and ``scan_in`` stay low.
+
+The stream is cycle-exact and must be applied in the cycle that each line
+names, from the same reset. The cluster is deterministic, so with these inputs
+``op_ready`` follows the file in every cycle. A beat is taken at the rising
+edge after a line that has ``op_valid`` and ``op_ready`` both 1. While
+``op_ready`` is low the file holds the beat unchanged, which is the case in
+11,381 of its cycles, because the virus is bound by compute and not by the
+port. A replay must not retime beats with a ready handshake of its own. If
+``op_ready`` ever differs from the file, the replay has slipped (for example
+by a different reset length) and the rest of the stream is void.
+``res_ready`` is held high from line 3, so the result port never stalls.
+
+Results are checked at the ports from line 3 on. In every line, ``op_ready``,
+``op_error`` and ``res_valid`` must equal the file, and in a line with
+``res_valid`` 1 so must ``res_lane``, ``res_last`` and ``res_data``. The file's
+result beats are the ones that the writing run checked against the testbench's
+own reference sums. ``op_error`` stays 0 throughout.
+
+``make check-virus-replay`` runs the testbench from the file. It drives every
+input from the file, holds the outputs to the file as above, checks each
+result against its own reference, keeps the full-rate and cycle rules of the
+virus run, and fails on a beat that the file drops or changes before
+``op_ready`` takes it. It passes only if the run passes and prints the cycle
+count, beat counts and result digest of the run that wrote the file.
+
+Switching activity
+------------------
+
+The sign-off power check writes the activity it computed power from to
+``activity/activity.tcl`` in its run folder: ``build/signoff/stc_lane/`` and
+``build/signoff/stc_cluster/`` for the whole runs, and
+``build/power/lane-virus/`` and ``build/power/cluster-virus/`` for the runs of
+``runs/virus_stimulus.rst``. Each line sets one pin's toggle rate, in
+transitions a second, and the fraction of the run that it is high, averaged
+over the whole run from time zero. The lane's file holds the pins of the routed
+lane netlist in ``u_lane_0``, whose power the lane run counts, and the top's
+those of the routed top netlist. The IR analysis of each run reads that run's
+power, so these files are the activity behind the IR maps.
 
 
 Monitor keep-out

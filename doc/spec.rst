@@ -413,8 +413,9 @@ limit.
 - In the sustained run the eight lanes finish their tiles at about the same
   time, so 512 beats share the port. A lane's drain then takes about
   512 cycles, which is 25% of a 2,048-cycle tile.
-- In the power-virus run a dense tile takes 5,461 cycles at K = 128 and
-  ``PAIRS`` = 12, so the same drain is under 10% of it.
+- In the power-virus run a tile takes 1,366 cycles at K = 64 and ``PAIRS`` =
+  12, so the same drain is 37% of it. Above ``PAIRS`` = 16 the virus takes
+  K = 128, because a 64-wide tile would drain in over 60% of its time.
 - Bank read ports are not the limit. At 50% zeros a DPG makes about one bank
   read in four cycles (128 outputs in 512 cycles a chunk), and fewer with dense
   operands, where each output runs for 16 cycles in a row and is forwarded.
@@ -756,11 +757,9 @@ the planned size (see Floorplan). The value 16 stays legal, and the model
 figures for the budget above are taken at 16.
 
 The sustained run on the RTL at ``PAIRS`` = 12 measures ``FIGURE tile_cycles``
-2837, a product of 34,044 against 35,200. The virus run sends three dense tiles
-at K = 128 and measures their spacing at 5,462 cycles against the ideal 5,461 of
-four accumulates a cycle, 17,696 cycles in all. At K = 256 a dense tile takes
-10,922 cycles at ``PAIRS`` = 12 and 8,192 at 16, which would take the virus run
-past 20,000 cycles at 12.
+2837, a product of 34,044 against 35,200. The virus run (see Power-virus
+workload) measures each of its twelve steady tiles at 1,366 cycles against the
+1,366 that its 16,384 matched pairs give at 12 a cycle, 19,068 cycles in all.
 
 
 Floorplan
@@ -904,6 +903,109 @@ carries the 262 ``res_`` pins.
    * - Top
      - M1 to M7
      - M7 straps (not over the keep-out), M8 and M9 only for power
+
+
+Power-virus workload
+====================
+
+The power virus is the ``virus`` run of the testbench. It gives the activity
+at which power and IR are judged, so it must draw as much power as the
+cluster can be made to draw within its definition: a run under 20,000 cycles
+with dense random operands, in which every lane multiplies at full rate
+(``PAIRS`` matched pairs a cycle, one partial sum a cycle from each DPG, so
+four accumulates a cycle) while the other tile drains.
+
+Stimulus
+--------
+
+- Every 8-value block of K is split into two random halves of four positions,
+  the same for all rows of all lanes and all columns, and drawn afresh for
+  each block and tile.
+- Each activation row has exactly two zeros a block, at random positions in
+  the first half. Each weight column has exactly two zeros a block, at random
+  positions in the second half. Every other value is a random nonzero INT8.
+- Both operands are therefore 75% dense, and every row meets every column in
+  exactly four positions a block, half of a dense tile's.
+- The unused bytes of each compressed weight slot carry random data.
+- Thirteen tiles at K = 64 go to all lanes back to back, with no gap on the
+  operand port and ``res_ready`` held high. Above ``PAIRS`` = 16 the tiles
+  are K = 128, so that the drain stays within 60% of a tile.
+
+The run takes 19,068 cycles at ``PAIRS`` = 12. Each steady tile must take
+within 3% of its matched pairs divided by ``PAIRS``, and all steady tiles
+together at most 0.1% more than their matched pairs divided by ``PAIRS``.
+Both rules count the matched pairs of the operands that the testbench sent,
+which for a dense tile is ``ROWS * COLS * CHUNK_K * kc``.
+
+Choice of operands
+------------------
+
+The multipliers are fully issued in every cycle of a steady tile.
+
+- Each block holds four matches, so the four-block window always holds at
+  least ``MULTS`` (at most 6) matches and never underfills.
+- Activation and weight zeros never share a position, so an output's match
+  count depends only on its column. The four DPGs have the same work on every
+  column and cannot drift against the shared column stream.
+
+With the multipliers full, most of the remaining logic toggles in proportion
+to how often operands and tiles turn over, and half the matched pairs of a
+dense tile doubles that rate.
+
+- A DPG moves to its next output every 10.7 cycles instead of 21.3, so the
+  match masks, output queues and column queue change twice as often, and the
+  masks differ from block to block instead of staying all ones.
+- A chunk's fill takes the same 328 port beats at any density, so the
+  operand port, spine, encoder and loader also work twice as often, and the
+  encoder compacts two zeros in every activation block.
+- At K = 64 a tile ends every 1,366 cycles, so the drain and the result port
+  run 37% of the time instead of under 10%.
+
+For a given density, zeros that never coincide give the fewest matches, so no
+pair of 75% dense operands turns over faster at full rate. Sparser operands
+would turn over faster still, but they are not dense. The sustained run
+(50% random zeros on both sides) turns over about twice as fast again and
+loses about 4% of its slots to window underfill and drift.
+
+Figures
+-------
+
+The figures below are at TT on the routed build of f553356, from the sign-off
+power check, each lane at the power of its own run
+(``runs/virus_stimulus.rst``). They are estimates, because they rest on the
+typical-only macro views and the fixed macro power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 14 26
+
+   * - Workload
+     - Lane (mW)
+     - Top (mW)
+     - Run
+   * - Power virus as above
+     - 62.03
+     - 511.98
+     - aa3440b, ``build/power/lane-virus`` and ``cluster-virus``
+   * - Sustained
+     - 63.65
+     - 525.1
+     - f553356, ``runs/signoff_third.rst``
+   * - Former virus, no zeros at K = 128
+     - 60.15
+     - 494.9
+     - f553356, ``runs/signoff_third.rst``
+   * - Three zeros a block on each side at K = 128
+     - 64.86
+     - not run
+     - 003a501, ``build/power/lane-virus-sparse``
+
+The virus is the highest-power stimulus that we found within the definition,
+but the sustained run draws 2.6% more at both levels, because its operands are
+sparser and turn over twice as fast. A fully issued run at 62.5% density
+draws more than either, so a stimulus outside the definition can exceed both
+workloads. IR is therefore judged at both workloads, and the 1.25 factor of the
+IR target covers the 4.6% between the virus and the 62.5% run.
 
 
 Power grid and IR
