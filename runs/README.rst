@@ -231,6 +231,16 @@ that rests on them is an estimate.
      - not read
      - 0 (639 of 3,192 windows)
      - 26,868 top cells
+   * - ``virus_stimulus.rst``
+     - aa3440b on the f553356 build
+     - lane and cluster, new virus stimulus
+     - GDS, sign-off ``power`` and ``ir``
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - layout unchanged
 
 ``runs/signoff.csv`` holds the main figures of the last run recorded with
 ``signoff run ... --record`` (``make signoff-lane SIGNOFF_RECORD=--record``);
