@@ -284,15 +284,16 @@ at c x 0.909 ns. Before line 1 every input is low.
      - hexadecimal, 64 digits, bit 255 first
 
 ``rst_n`` is low for lines 1 to 20, and ``op_ready`` first rises at line 30.
-The outputs of lines 1 and 2 are unknown (``x``) because the four-state run
-starts the registers unknown. ``scan_en`` and ``scan_in`` stay low.
+``res_data`` is unknown (``x``) in line 1, because the four-state run starts
+the registers unknown. A file written by Verilator, which the sign-off command
+uses, is the same but for that field. ``scan_en`` and ``scan_in`` stay low.
 
 The stream is cycle-exact and must be applied in the cycle that each line
 names, from the same reset. The cluster is deterministic, so with these inputs
 ``op_ready`` follows the file in every cycle. A beat is taken at the rising
 edge after a line that has ``op_valid`` and ``op_ready`` both 1. While
 ``op_ready`` is low the file holds the beat unchanged, which is the case in
-11,381 of its cycles, because the virus is bound by compute and not by the
+11,382 of its cycles, because the virus is bound by compute and not by the
 port. A replay must not retime beats with a ready handshake of its own. If
 ``op_ready`` ever differs from the file, the replay has slipped (for example
 by a different reset length) and the rest of the stream is void.

@@ -57,8 +57,9 @@ the bad inputs lived in ``build/`` and none is committed.
      - a copy of the virus stimulus with one hex digit of ``op_data`` changed
        in line 3052, a payload beat that ``op_ready`` takes in that cycle
        (``VIRUS_REPLAY_INPUT=build/stimulus/bad_beat.txt``)
-     - exit 1, bench failed with 22 errors: lane 2 tile 3 row 3 results
-       differ from the reference and from the file from cycle 6089 on, and the
-       result digest changed to ``7c408e7474d8eebf``
+     - exit 1, bench failed with 22 errors: the file changes a beat that was
+       waiting for ``op_ready``, lane 2's results differ from the reference
+       and from the file from cycle 6065 on, and the result digest changed to
+       ``7c408e7474d8eebf``
 
 The bench's mutant scores are in ``runs/ci_first.rst``.

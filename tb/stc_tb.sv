@@ -224,8 +224,10 @@ module stc_tb;
   // BENCH CYCLE
   // Every pin is driven and sampled at the falling edge, half a cycle away from
   // the edge that registers it, so RTL and netlist runs see the same order.
+  // A four-state run takes clk from x to 0 at time 0, which is not a falling
+  // edge of the clock and must not count as a bench cycle.
   always @(negedge clk)
-    if (bench_ready)
+    if (bench_ready && $realtime > 0)
       bench_cycle();
 
   function automatic void bench_cycle();
