@@ -291,6 +291,16 @@ that rests on them is an estimate.
      - not read
      - 0 (router)
      - 4,666 um2 top cells
+   * - ``virus_stimulus.rst``
+     - aa3440b on the f553356 build
+     - lane and cluster, new virus stimulus
+     - GDS, sign-off ``power`` and ``ir``
+     - not run
+     - not run
+     - not run
+     - not read
+     - not run
+     - layout unchanged
 
 ``runs/signoff.csv`` holds the main figures of the last run recorded with
 ``signoff run ... --record`` (``make signoff-lane SIGNOFF_RECORD=--record``);

@@ -35,6 +35,7 @@ module stc_tb;
     TILE_EXTREME_RANDOM,
     TILE_LONE_GROUP,
     TILE_SPILL,
+    TILE_VIRUS,
     TILE_CONFIG
   } tile_kind_t;
 
@@ -134,6 +135,26 @@ module stc_tb;
   int release_edge;
   bit release_seen;
 
+  // stimulus file
+  bit stimulus_print;
+  int stimulus_file;                       // open while the run replays a file
+  int stimulus_lines;
+  string stimulus_name;
+  longint unsigned result_digest;
+  int line_cycle;
+  logic line_rst_n;
+  logic line_op_valid;
+  logic [255:0] line_op_data;
+  logic line_res_ready;
+  logic line_scan_en;
+  logic [SCAN_W-1:0] line_scan_in;
+  logic line_op_ready;
+  logic line_op_error;
+  logic line_res_valid;
+  logic [2:0] line_res_lane;
+  logic line_res_last;
+  logic [255:0] line_res_data;
+
   // scoreboard
   tile_request_t tile_requests [$];
   int unsigned expect_words [LANES][$];
@@ -142,6 +163,7 @@ module stc_tb;
   int tiles_received [LANES];
   int tile_first_cycle [LANES][$];
   int tile_last_cycle [LANES][$];
+  longint tile_pairs [LANES][$];           // matched positions of every tile sent
   int tile_serial;
   int lane_kc [LANES];
   int idle_cycles;
@@ -202,13 +224,17 @@ module stc_tb;
   // BENCH CYCLE
   // Every pin is driven and sampled at the falling edge, half a cycle away from
   // the edge that registers it, so RTL and netlist runs see the same order.
+  // A four-state run takes clk from x to 0 at time 0, which is not a falling
+  // edge of the clock and must not count as a bench cycle.
   always @(negedge clk)
-    if (bench_ready)
+    if (bench_ready && $realtime > 0)
       bench_cycle();
 
   function automatic void bench_cycle();
     cycle++;
     sampled_rst_n = rst_n;
+    if (stimulus_file != 0)
+      replay_line();
 
     if (reset_request > 0) begin
       rst_n = 1'b0;
@@ -216,6 +242,8 @@ module stc_tb;
     end else begin
       rst_n = 1'b1;
     end
+    if (stimulus_file != 0)
+      rst_n = line_rst_n;
 
     while (tile_requests.size() > 0)
       build_tile(tile_requests.pop_front());
@@ -224,6 +252,12 @@ module stc_tb;
     check_error_flag();
     drive_operands();
     monitor_results();
+    if (stimulus_file != 0) begin
+      scan_en = line_scan_en;
+      scan_in = line_scan_in;
+    end
+    if (stimulus_print)
+      print_stimulus();
     watch_progress();
   endfunction
 
@@ -282,6 +316,8 @@ module stc_tb;
 
   // OPERAND DRIVER
   function automatic void drive_operands();
+    bit held;
+    held = op_valid && !op_taken && !op_flush && sampled_rst_n && reset_judged;
     if (op_taken || op_flush)
       op_valid = 1'b0;
     op_flush = 1'b0;
@@ -292,6 +328,12 @@ module stc_tb;
         op_data = op_queue.pop_front();
         op_current_bad = op_bad_queue.pop_front();
       end
+    end
+    if (stimulus_file != 0) begin
+      if (held && (line_op_valid !== 1'b1 || line_op_data !== op_data))
+        fail("stimulus drops or changes a beat before op_ready takes it");
+      op_valid = line_op_valid;
+      op_data = line_op_data;
     end
 
     op_taken = op_valid && (op_ready === 1'b1) && rst_n && reset_judged;
@@ -317,6 +359,8 @@ module stc_tb;
       res_ready = 1'b1;
     else
       res_ready = chance(res_ready_percent);
+    if (stimulus_file != 0)
+      res_ready = line_res_ready;
 
     res_taken = (res_valid === 1'b1) && res_ready && rst_n;
     res_stalled = (res_valid === 1'b1) && !res_ready && rst_n && reset_judged;
@@ -340,6 +384,7 @@ module stc_tb;
       fail("unknown value in a result beat");
       return;
     end
+    add_to_digest({4'd0, res_lane, res_last, res_data});
 
     lane = int'(res_lane);
     if (expect_words[lane].size() == 0) begin
@@ -370,6 +415,57 @@ module stc_tb;
     end else begin
       beat_in_tile[lane] = beat + 1;
     end
+  endfunction
+
+  function automatic void add_to_digest(logic [263:0] beat);
+    for (int i = 0; i < 33; i++) begin
+      result_digest = result_digest ^ 64'(beat[8*i +: 8]);
+      result_digest = result_digest * 64'h0000_0100_0000_01B3;
+    end
+  endfunction
+
+  // STIMULUS FILE
+  // A line holds the inputs driven at this falling edge, then the outputs as
+  // the edge found them.
+  function automatic void print_stimulus();
+    $display("STIMULUS %0d %b %b %h %b %b %h %b %b %b %0d %b %h", cycle, rst_n, op_valid, op_data,
+             res_ready, scan_en, scan_in, op_ready, op_error, res_valid, res_lane, res_last, res_data);
+  endfunction
+
+  function automatic bit read_line();
+    string text;
+    int fields;
+    while ($fgets(text, stimulus_file) != 0) begin
+      if (text.len() < 2 || text[0] == "#")
+        continue;
+      fields = $sscanf(text, "%d %b %b %h %b %b %h %b %b %b %d %b %h", line_cycle, line_rst_n,
+                       line_op_valid, line_op_data, line_res_ready, line_scan_en, line_scan_in,
+                       line_op_ready, line_op_error, line_res_valid, line_res_lane, line_res_last,
+                       line_res_data);
+      if (fields != 13)
+        fail($sformatf("stimulus line %0d has %0d of 13 fields", stimulus_lines + 1, fields));
+      stimulus_lines++;
+      return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // The outputs are held to the file once reset has been judged, since
+  // before that a four-state run and a two-state run differ.
+  function automatic void replay_line();
+    if (!read_line()) begin
+      fail($sformatf("stimulus ended before cycle %0d", cycle));
+      finish_run();
+    end
+    if (line_cycle != cycle)
+      fail($sformatf("stimulus line %0d is for cycle %0d", stimulus_lines, line_cycle));
+    if (!reset_judged)
+      return;
+    if (op_ready !== line_op_ready || op_error !== line_op_error || res_valid !== line_res_valid)
+      fail($sformatf("op_ready, op_error and res_valid are %b%b%b, the stimulus has %b%b%b",
+                     op_ready, op_error, res_valid, line_op_ready, line_op_error, line_res_valid));
+    else if (res_valid === 1'b1 && {res_lane, res_last, res_data} !== {line_res_lane, line_res_last, line_res_data})
+      fail("result beat differs from the stimulus");
   endfunction
 
   // WATCHDOG
@@ -595,6 +691,7 @@ module stc_tb;
     int row;
     int column;
     int sum;
+    longint pairs;
 
     stale = '0;
     for (int i = 0; i < LANES; i++)
@@ -612,12 +709,19 @@ module stc_tb;
       column = index % COLS;
       if (!lanes[lane])
         continue;
+      if (index % TILE_WORDS == 0)
+        pairs = 0;
       sum = 0;
-      for (int k = 0; k < CHUNK_K * kc; k++)
+      for (int k = 0; k < CHUNK_K * kc; k++) begin
         sum += int'(act_values[lane][row][k]) * int'(wgt_values[column][k]);
+        if (act_values[lane][row][k] != 0 && wgt_values[column][k] != 0)
+          pairs++;
+      end
       expect_words[lane].push_back(sum);
-      if (index % TILE_WORDS == TILE_WORDS - 1)
+      if (index % TILE_WORDS == TILE_WORDS - 1) begin
         expect_tile[lane].push_back(tile_serial);
+        tile_pairs[lane].push_back(pairs);
+      end
     end
     tile_serial++;
   endfunction
@@ -628,6 +732,52 @@ module stc_tb;
       act_values[index / (ROWS * K_MAX)][(index / K_MAX) % ROWS][index % K_MAX] = sparse_value(act_zero_percent);
     for (int index = 0; index < COLS * K_MAX; index++)
       wgt_values[index / K_MAX][index % K_MAX] = sparse_value(wgt_zero_percent);
+  endfunction
+
+  // Each 8-value block splits its positions into two random halves, the same
+  // for every row and column. Activation zeros fall in one half and weight
+  // zeros in the other, a fixed count a block, so every row meets every column
+  // in exactly 8 - act_zeros - wgt_zeros positions a block. The four groups
+  // then have equal work on every column and never drift apart, while the
+  // bitmaps, and with them the match masks, change from block to block.
+  function automatic void fill_virus(int act_zeros, int wgt_zeros);
+    int order [8];
+    int place;
+    int held;
+    for (int block = 0; block < K_MAX / 8; block++) begin
+      for (int e = 0; e < 8; e++)
+        order[e] = e;
+      for (int e = 7; e > 0; e--) begin
+        place = random_below(e + 1);
+        held = order[e];
+        order[e] = order[place];
+        order[place] = held;
+      end
+
+      for (int line = 0; line < LANES * ROWS; line++) begin
+        logic [3:0] zeros;
+        zeros = zero_slots(act_zeros);
+        for (int e = 0; e < 8; e++)
+          act_values[line / ROWS][line % ROWS][8 * block + order[e]] =
+            (e < 4 && zeros[e]) ? 8'sd0 : nonzero_value();
+      end
+
+      for (int column = 0; column < COLS; column++) begin
+        logic [3:0] zeros;
+        zeros = zero_slots(wgt_zeros);
+        for (int e = 0; e < 8; e++)
+          wgt_values[column][8 * block + order[e]] =
+            (e >= 4 && zeros[e - 4]) ? 8'sd0 : nonzero_value();
+      end
+    end
+  endfunction
+
+  function automatic logic [3:0] zero_slots(int count);
+    logic [3:0] slots;
+    slots = '0;
+    while ($countones(slots) < count)
+      slots[random_below(4)] = 1'b1;
+    return slots;
   endfunction
 
   // Row r belongs to dot-product group r % 4, so one density per group makes
@@ -738,6 +888,8 @@ module stc_tb;
 
     if (request.kind == TILE_EXTREME || request.kind == TILE_EXTREME_RANDOM)
       fill_extreme_random(int'(request.act_zero));
+    else if (request.kind == TILE_VIRUS)
+      fill_virus(int'(request.act_zero) * 8 / 100, int'(request.wgt_zero) * 8 / 100);
     else
       fill_random(int'(request.act_zero), int'(request.wgt_zero));
 
@@ -915,46 +1067,59 @@ module stc_tb;
       fail($sformatf("tile_cycles %0d x pairs %0d exceeds %0d", worst, PAIRS, TILE_PAIR_LIMIT));
   endtask
 
+  // A tile drains in about 512 cycles on the shared result port, within 60% of
+  // the tile, so a match unit of more than 16 pairs takes two chunks a tile.
   task automatic run_virus();
-    int tiles = 3;
-    int kc = 2;
-    int ideal;
+    int tiles = 13;
+    int kc = (PAIRS > 16) ? 2 : 1;
+    int zero_percent = 25;
+    longint ideal;
+    longint shortest = 0;
+    longint pairs;
     int spacing;
     int span;
     int steady;
     int drain;
 
+    void'($value$plusargs("virus_tiles=%d", tiles));
+    void'($value$plusargs("virus_kc=%d", kc));
+    void'($value$plusargs("virus_zero=%d", zero_percent));
+    pad_garbage = 1'b1;
     for (int i = 0; i < tiles; i++)
-      tile(TILE_RANDOM, 8'hFF, kc, 0, 0);
+      tile(TILE_VIRUS, 8'hFF, kc, zero_percent, zero_percent);
     wait_done("virus");
     check_tile_count(tiles);
 
-    ideal = ROWS * COLS * CHUNK_K * kc / PAIRS;
     drain = 0;
     for (int lane = 0; lane < LANES; lane++) begin
+      pairs = 0;
       for (int i = 1; i < tile_last_cycle[lane].size(); i++) begin
         spacing = tile_last_cycle[lane][i] - tile_last_cycle[lane][i-1];
-        $display("INFO lane %0d tile %0d cycles %0d, four accumulates a cycle give %0d",
-                 lane, i, spacing, ideal);
+        ideal = (tile_pairs[lane][i] + PAIRS - 1) / PAIRS;
+        pairs += tile_pairs[lane][i];
+        $display("INFO lane %0d tile %0d cycles %0d, %0d matched pairs at %0d a cycle give %0d",
+                 lane, i, spacing, tile_pairs[lane][i], PAIRS, ideal);
         if (100 * spacing > 103 * ideal || 100 * spacing < 97 * ideal)
           fail($sformatf("lane %0d tile %0d took %0d cycles, not within 3%% of %0d",
                          lane, i, spacing, ideal));
+        if (i == 1 || ideal < shortest)
+          shortest = ideal;
       end
-      drain = max_of(drain, check_drain(lane, ideal));
+      drain = max_of(drain, check_drain(lane, int'(shortest)));
 
-      // With no zeros every window is full and the groups cannot drift, and no
-      // bubble is allowed between chunks, so the steady tiles must run at four
-      // accumulates a cycle. The 0.1% margin covers the result port interleave.
+      // Every window holds at least MULTS matches and the groups have equal
+      // work on every column, and no bubble is allowed between chunks, so the
+      // steady tiles must issue PAIRS matched pairs every cycle. The 0.1%
+      // margin covers the result port interleave.
       steady = tile_last_cycle[lane].size() - 1;
       if (steady < 1)
         continue;
       span = tile_last_cycle[lane][steady] - tile_last_cycle[lane][0];
-      if (longint'(1000) * span * PAIRS >
-          longint'(1000 + DENSE_MARGIN_PERMILLE) * steady * ROWS * COLS * CHUNK_K * kc)
-        fail($sformatf("lane %0d took %0d cycles for %0d dense tiles, more than %0d per mille over full rate",
-                       lane, span, steady, DENSE_MARGIN_PERMILLE));
+      if (longint'(1000) * span * PAIRS > longint'(1000 + DENSE_MARGIN_PERMILLE) * pairs)
+        fail($sformatf("lane %0d took %0d cycles for %0d matched pairs, more than %0d per mille over full rate",
+                       lane, span, pairs, DENSE_MARGIN_PERMILLE));
     end
-    $display("INFO longest drain %0d cycles against a tile of %0d", drain, ideal);
+    $display("INFO longest drain %0d cycles against a tile of %0d", drain, shortest);
     if (cycle > VIRUS_CYCLE_LIMIT)
       fail($sformatf("power-virus run took %0d cycles", cycle));
   endtask
@@ -1162,6 +1327,12 @@ module stc_tb;
       $display("INFO %0d failures not printed", errors - MESSAGE_LIMIT);
     $display("INFO test %s seed %0d cycles %0d operand beats %0d result beats %0d",
              test_name, seed, cycle, op_beats_taken, res_beats_taken);
+    $display("INFO result digest %016h", result_digest);
+    if (stimulus_file != 0) begin
+      if (read_line())
+        fail($sformatf("stimulus goes on after cycle %0d", cycle));
+      $display("INFO stimulus lines %0d", stimulus_lines);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -1222,6 +1393,21 @@ module stc_tb;
     rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hBF58_476D_1CE4_E5B9);
     if (rng_state == 0)
       rng_state = 64'd1;
+    result_digest = 64'hCBF2_9CE4_8422_2325;
+    stimulus_lines = 0;
+    stimulus_file = 0;
+    stimulus_print = $test$plusargs("stimulus_out");
+    if (stimulus_print) begin
+      $display("STIMULUS # stc_tb +test=%s +seed=%0d", test_name, seed);
+      $display("STIMULUS # cycle rst_n op_valid op_data res_ready scan_en scan_in op_ready op_error res_valid res_lane res_last res_data");
+    end
+    if ($value$plusargs("stimulus_in=%s", stimulus_name)) begin
+      stimulus_file = $fopen(stimulus_name, "r");
+      if (stimulus_file == 0) begin
+        fail($sformatf("cannot read stimulus %s", stimulus_name));
+        finish_run();
+      end
+    end
     bench_ready = 1'b1;
 
     wait_cycles(POWER_UP_CYCLES + 1);
