@@ -12,8 +12,9 @@ The cluster is built in two levels. The lane (``stc_lane``) is hardened once and
 placed eight times as ``u_lane_0`` to ``u_lane_7``. The top (``stc_cluster``)
 holds the operand input, the spine that feeds the lanes, the result drain and
 the configuration decoder. Port lists, packet formats and the outcome of every
-collision at the ports and registers are in ``interface.rst``. Hand-off views and
-the die integrator's requirements are in ``integration.rst``.
+collision at the ports and registers are given in *Turaco-STC interfaces*.
+Hand-off views and the die integrator's requirements are given in *Turaco-STC
+integration notes*.
 
 
 Function
@@ -87,8 +88,8 @@ most 14.
 With the two spine stages of the RTL, R is 8 cycles for the far lanes (2, 3, 6
 and 7) and at most 7 for the near lanes (0, 1, 4 and 5), which skip one hop each
 way. Four credits therefore carry one broadcast weight beat in two cycles. The
-testbench holds lane 0 to this: a chunk's 104 beats into an idle lane 0 must pass
-within 104 x 7 / 4 = 182 cycles.
+testbench holds lane 0 to this. A chunk's 104 beats into an idle lane 0 must
+pass within 104 x 7 / 4 = 182 cycles.
 
 Lane units
 ==========
@@ -184,14 +185,15 @@ Per chunk the port carries 128 weight reads (32 columns of two lines, read in
 both passes), 32 activation reads and 96 writes. These 256 slots are about half
 the cycles of a chunk at ``PAIRS`` = 16 and 70% at ``PAIRS`` = 24. Compute reads win
 the port, but the loader wins in any cycle that follows one in which it asked
-and lost, so it gets at least one slot in two. The exact rule is in
-``interface.rst``.
+and lost, so it gets at least one slot in two. The exact rule is given in
+*Turaco-STC interfaces*, section "Order and collisions".
 
 The kit's macro views are typical-only, with a 218 ps read. The constraints derate
 them by 10% in place of the 5% used for cells, and every timing or power figure
 that rests on them is an estimate. The kit's regfile model has the wrong ports,
 so the project has its own behavioural models of all three macros. Their
-read-during-write behaviour is stated in ``interface.rst``.
+read-during-write behaviour is stated in *Turaco-STC interfaces*, section
+"Memory models".
 
 
 Match unit and dot-product groups
@@ -366,10 +368,10 @@ sampled at the end of cycle d, while the earlier write is sampled at the end of
 cycle 3. Partial sums at distances 1, 2 and 3 therefore take the forwarded sum
 (from W, W2 and W3) through the adder in X and skip their bank read, and from
 distance 4 on the bank read returns the written word. The outcome at each
-distance is given in ``interface.rst``. A skipped bank read frees the read port
-for the drain. A DPG usually sends several partial sums in a row to the same
-accumulator, so most reads are skipped, and about one read per output and chunk
-remains.
+distance is given in *Turaco-STC interfaces*, section "Order and collisions". A
+skipped bank read frees the read port for the drain. A DPG usually sends several
+partial sums in a row to the same accumulator, so most reads are skipped, and
+about one read per output and chunk remains.
 
 Valid bits
 ----------
@@ -501,15 +503,19 @@ on wires estimated from the kit's extraction rules, and the lane's tree wires
 run at most 45 um between cells. The top feeds the lane ``clk`` pins from its
 tree's first branch point by a trunk of their own, so that the pin arrival plus
 the lane's own tree, as the lane view states it, meets the mean arrival at the
-top registers at SS and FF alike. Latency is taken at each register clock pin
-as the mean of early and late arrival, which is the reference of the port
-budgets. Macros, clock gates and lanes are not counted as registers, and skew
-is the spread of the latency over the registers of a level. Utilization is the
-standard-cell area, taps included and fillers left out, over the core area less
-the macros in the lane and less the lanes at the top. Because the top's
-channels, margins and keep-out hold no rows, utilization is also taken over the
-row area, and both figures are held to the limit. The routed levels must meet
-these targets at SS and FF.
+top registers at SS and FF alike.
+
+Latency is taken at each register clock pin as the mean of early and late
+arrival, which is the reference of the port budgets. Macros, clock gates and
+lanes are not counted as registers, and skew is the spread of the latency over
+the registers of a level.
+
+Utilization is the standard-cell area, taps included and fillers left out, over
+the core area less the macros in the lane and less the lanes at the top.
+Because the top's channels, margins and keep-out hold no rows, utilization is
+also taken over the row area, and both figures are held to the limit.
+
+The routed levels must meet these targets at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -567,25 +573,18 @@ flop in the same cycles whatever the traffic.
 
 ``stc_reset`` registers ``rst_n`` at the pin and pipelines it. The top's logic
 gets its own registered reset, each lane gets one registered copy placed near
-it, and each lane registers that copy at its pin and once more before use. No port
-accepts a transfer while the logic behind it is in reset. ``op_ready`` is low
-while any part of the cluster is in reset, and rises only once every lane is out
-of reset.
+it, and each lane registers that copy at its pin and once more before use. No
+port accepts a transfer while the logic behind it is in reset. ``op_ready`` is
+low while any part of the cluster is in reset, and rises only once every lane is
+out of reset.
 
 Reset timing at the port
 ------------------------
 
-Let edge 0 be the first rising edge of ``clk`` that samples ``rst_n`` high
-after a reset, and let ``READY_DELAY`` = 8.
-
-- ``op_ready`` is low from the first edge that samples ``rst_n`` low up to and
-  including edge ``READY_DELAY - 1`` (edge 7).
-- ``op_ready`` is high right after edge ``READY_DELAY`` (edge 8) unless
-  back-pressure holds it low, so a beat offered in that cycle is taken at edge 9.
-- ``res_valid`` and ``op_error`` are low from the first edge that samples
-  ``rst_n`` low until new data or a new error arrives.
-- ``rst_n`` must be held low for at least ``READY_DELAY`` cycles with ``clk``
-  running.
+Edge 0 is the first rising edge of ``clk`` that samples ``rst_n`` high after a
+reset, and ``READY_DELAY`` = 8. What each port does around a reset, and how long
+``rst_n`` must be held low, is given in *Turaco-STC interfaces*, section "Reset
+at the ports".
 
 ``op_ready``, ``op_error`` and ``res_valid`` read the ``rst_n`` pin as well as
 their registers, which is why they fall on the first edge that samples it low.
@@ -618,9 +617,8 @@ for ``SDFH`` scan flops after the floorplan. Chains are stitched by location
 after a first global placement, and ``scan_en`` gets its own buffer tree at the
 stitch. Every chain is at most 1,600 flops long, and the chains of a level are
 balanced within 5%. Lane chains pass straight through the top to the cluster
-scan ports, so ``scan_in[i*C + j]`` feeds chain j of lane i, and bits 8C to 8C+4
-are the top's own chains. Shift runs at 100 MHz, so a 1,600-flop chain loads in
-16 us.
+scan ports, which are numbered as in *Turaco-STC interfaces*, section "Cluster
+ports". Shift runs at 100 MHz, so a 1,600-flop chain loads in 16 us.
 
 .. list-table::
    :header-rows: 1
@@ -685,12 +683,13 @@ share 152 cycles (7.4%).
      - 0
      - About 400 cycles of fill behind 512 cycles of compute per chunk
 
-The second design review showed that uneven row density alone costs about 6%
-without a deep enough column queue. This is why ``COLQ`` is set from the cycle
-model and not from this budget. At ``PAIRS`` = 16 the model (``runs/model.rst``)
-measures a drift loss of 2.2% at ``COLQ`` = 8, a little over its 2% share, and
-0.7% of window underfill. The total loss of 2.9% stays well inside the 6.9% that
-the limit allows. Two entries fail the limit, and twelve would bring drift to 1.3%.
+The second design review (*Turaco-STC design reviews*, case C3) showed that
+uneven row density alone costs about 6% without a deep enough column queue. This
+is why ``COLQ`` is set from the cycle model and not from this budget. At
+``PAIRS`` = 16 the model (``runs/model.rst``) measures a drift loss of 2.2% at
+``COLQ`` = 8, a little over its 2% share, and 0.7% of window underfill. The
+total loss of 2.9% stays well inside the 6.9% that the limit allows. Two entries
+fail the limit, and twelve would bring drift to 1.3%.
 
 The limit scales as 2,200 x 16 / ``PAIRS``, so the testbench holds the product of
 tile cycles and ``PAIRS`` to at most 35,200. The cycle model runs every legal
@@ -874,19 +873,18 @@ the figures below to ``build/cluster/floorplan.rpt``.
 - The height is 2 x 255.420 + 49.95 + 2 x 5.13 = 571.050 um.
 - The spine runs the full width from y = 260.550 to 310.500 um.
 
-The plan's 424 x 444 um was for a lane of 96 x 192 um.
+The first estimate of 424 x 444 um assumed a lane of 96 x 192 um.
 
-A 25 x 25 um keep-out holds the die's voltage and thermal monitor. It sits in the
-spine's west half, off centre and over one bump site, and blocks placement and
-M1 to M7. One bump row runs along the middle of the spine, and the keep-out is
-centred on the site of that row nearest a quarter of the die width. This is
+A 25 x 25 um keep-out holds the die's voltage and thermal monitor. It sits in
+the spine's west half, off centre and over one bump site, and blocks placement
+and M1 to M7. One bump row runs along the middle of the spine, and the keep-out
+is centred on the site of that row nearest a quarter of the die width. This is
 the ``VSS`` site at (128.208, 285.525) um, and the keep-out, snapped to the site
 and row grid, spans x = 115.668 to 140.724 um and y = 272.970 to 298.080 um,
 beside lanes 0, 1, 4 and 5. The keep-out leaves about 25 um of spine height
-beside it, which
-holds 520 M4 and 390 M6 tracks (0.048 and 0.064 um pitch). About 460 signal
-wires pass it (the operand path, the west lanes' drain words, scan and
-credits), so about half of those tracks stay free.
+beside it, which holds 520 M4 and 390 M6 tracks (0.048 and 0.064 um pitch).
+About 460 signal wires pass it (the operand path, the west lanes' drain words,
+scan and credits), so about half of those tracks stay free.
 
 Top pins sit within the spine height. The west edge carries ``clk``, ``rst_n``,
 ``op_``, ``op_error`` and ``scan_`` ports (262 + 2(8C + 5) pins, 512 at C = 15)
@@ -913,10 +911,10 @@ Power-virus workload
 
 The power virus is the ``virus`` run of the testbench. It gives the activity
 at which power and IR are judged, so it must draw as much power as the
-cluster can be made to draw within its definition: a run under 20,000 cycles
-with dense random operands, in which every lane multiplies at full rate
-(``PAIRS`` matched pairs a cycle, one partial sum a cycle from each DPG, so
-four accumulates a cycle) while the other tile drains.
+cluster can be made to draw within its definition. That definition is a run
+under 20,000 cycles with dense random operands, in which every lane multiplies
+at full rate (``PAIRS`` matched pairs a cycle, one partial sum a cycle from each
+DPG, so four accumulates a cycle) while the other tile drains.
 
 Stimulus
 --------
@@ -1022,12 +1020,13 @@ single point a bump would overstate the drop near it. The top builds a pair of
 east to west, a fifth of the bump pitch, so that one pair lies centred on every
 bump column and row, with both offsets taken from the die edge. M7 straps run
 over the lanes and the spine and connect to the lanes' M6 straps. At one pair
-on each bump row and column the top dropped 4.5% and 5.0%; the finer pitch is
-what brings it near its share (``runs/top_grid.rst``).
+on each bump row and column the top dropped 4.5% and 5.0%, and the finer pitch
+brings it near its share (``runs/top_grid.rst``).
+
 The lane grid has M1 and M2 rails every 0.54 um, M5 straps every 2.7 um and M6
 straps every 5.4 um. At an M5 pitch of 5.4 um the lane dropped 0.73% under the
 virus load (``runs/full_pass.rst``), most of it along the 18 nm rails between
-straps; at 2.7 um it dropped 0.385% (``runs/signoff_pass.rst``), for about 13%
+straps. At 2.7 um it dropped 0.385% (``runs/signoff_pass.rst``), for about 13%
 of the M5 tracks.
 
 IR budget
@@ -1056,9 +1055,8 @@ limit is 3% / 1.25 = 2.4%. The drops of the two levels add, so we share it out.
 
 The lanes beside the keep-out (0, 1, 4 and 5) carry the densest multipliers and
 clock buffers at their spine edge but have the fewest feed points there, because
-the keep-out takes a bump site. Hot
-spots there are cleared with local straps and vias and by spreading clock
-buffers, with timing kept closed.
+the keep-out takes a bump site. Hot spots there are cleared with local straps
+and vias and by spreading clock buffers, with timing kept closed.
 
 Macro power
 -----------
