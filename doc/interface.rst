@@ -199,20 +199,6 @@ is sure to bring the lanes back to a known state. The cluster gives a defined
 outcome for a configuration sent inside a tile, described under configuration
 timing below.
 
-Malformed headers
------------------
-
-A header is malformed when its sync field is wrong, its kind is 3, its lane mask
-is zero, or its count breaks the rule of its kind. The header beat is then
-dropped and ``op_error`` is set. Nothing reaches the lanes, and the next beat is
-parsed as a header. ``op_error`` stays high until reset.
-
-Note that the payload of a packet whose header was dropped is also parsed as
-headers. Most payload beats fail the sync check and raise ``op_error`` again,
-which has no further effect. A payload beat that happens to form a valid header
-is taken as one, so the host must reset the cluster after ``op_error`` rises if
-it cannot be sure of the stream.
-
 
 Results
 =======
@@ -249,6 +235,21 @@ For example, with K = 64, tile A computing and tile B already loaded, a
 configuration that arrives next binds to tile C. A and B keep the old K and C
 starts with the new one. A configuration sent inside a tile binds to the next
 chunk and takes effect at the first tile start on or after that chunk.
+
+
+Malformed headers
+=================
+
+A header is malformed when its sync field is wrong, its kind is 3, its lane mask
+is zero, or its count breaks the rule of its kind. The header beat is then
+dropped and ``op_error`` is set. Nothing reaches the lanes, and the next beat is
+parsed as a header. ``op_error`` stays high until reset.
+
+Note that the payload of a packet whose header was dropped is also parsed as
+headers. Most payload beats fail the sync check and raise ``op_error`` again,
+which has no further effect. A payload beat that happens to form a valid header
+is taken as one, so the host must reset the cluster after ``op_error`` rises if
+it cannot be sure of the stream.
 
 
 Lane ports
@@ -439,7 +440,7 @@ resource, or states that the order is free.
    * - Lane input buffer head
      - Configuration beat while the pending copy is full
      - Before the copy's chunk starts filling, the beat replaces the copy.
-       After that, the beat waits at the head and later beats wait behind it
+       After that, the beat waits at the head and later beats wait behind it.
    * - Weight-column queue
      - A DPG ahead of the others by ``COLQ`` columns
      - The DPG waits until the slowest DPG frees the oldest column
