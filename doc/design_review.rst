@@ -4,8 +4,8 @@ Turaco-STC design reviews
 
 The architecture was reviewed against the requirements alone before any design
 work, and each fault below was shown on a worked case. The design carries every
-fix. A second review, done by
-reading the specification, found four more cases, listed after the first table.
+fix. A second review, of the specification, found four more cases, which are
+listed after the first table.
 
 First review
 ============
@@ -18,7 +18,7 @@ First review
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - R1
      - Filling a chunk took longer than computing it. Activation packets went
        to one lane at a time and 8 bitmap beats became 64 bitmap writes, so a
@@ -105,7 +105,7 @@ First review
      - Four back-to-back regfile pairs stack to 112 um against an 88 um north
        half of the lane.
      - medium
-     - Two columns of two pairs (33.4 x 56 um) in the north half
+     - Two columns of two pairs (33.4 x 56 um) in the north half.
      - Floorplan check script, placed layout picture
 
 The review also recomputed and found sound the pin counts on the lane's spine
@@ -124,7 +124,7 @@ Second review
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Test or run
    * - C1
      - Configuration took effect one tile early with short tiles. At K = 64,
        with tile A computing and tile B already loaded, a configuration meant
@@ -166,7 +166,7 @@ Second review
        was still going, counted every lane at 0 mW and read 1.21% of drop from
        the top cells alone (``runs/full_pass.rst``). Run after the lane's
        power-virus run, the top counted each lane at 60.15 mW, 36.5 mW of it
-       macros, for 495 mW in all with the 292 mW of lane macros once; its drop
+       macros, for 495 mW in all with the 292 mW of lane macros once. Its drop
        of 4.54% on VDD and 5.02% on VSS misses the top's 1.8% and is open
        (``runs/signoff_pass.rst``).
 
@@ -177,10 +177,9 @@ Runs and checks
 The runs named above are runs of the testbench ``tb/stc_tb.sv``, chosen with
 ``+test=NAME``. There are twelve: ``sustained``, ``virus``, ``reset``,
 ``stall``, ``short``, ``zeros``, ``config``, ``malformed``, ``extreme``,
-``gate``, ``midreset`` and ``fill``. The
-``gate`` run makes each tile wait for the drain of its buffer while one group
-per lane holds the oldest weight column, which covers R2 and C3 at the queue's
-edges.
+``gate``, ``midreset`` and ``fill``. The ``gate`` run makes each tile wait for
+the drain of its buffer while one group per lane holds the oldest weight
+column, so it tests R2 and C3 at the edges of the queue.
 
 The lane bench ``tb/stc_lane_tb.sv`` drives the lane's own ports and has one
 run, ``lastword``. The cluster's reset reaches the top three edges before the
@@ -195,8 +194,8 @@ levels to the floorplan and scan rules. The placed lane is also checked by
 ``flow/lane/ci_checks.tcl`` for its macros, supply pins, constraints and
 unconstrained endpoints.
 
-The covering runs made so far gave the results below. The other cases wait for
-their runs on the final netlists and the routed design.
+The runs made so far gave the results below. The other cases wait for their
+runs on the final netlists and the routed design.
 
 .. list-table::
    :header-rows: 1
