@@ -167,8 +167,10 @@ Second review
        the top cells alone (``runs/full_pass.rst``). Run after the lane's
        power-virus run, the top counted each lane at 60.15 mW, 36.5 mW of it
        macros, for 495 mW in all with the 292 mW of lane macros once. Its drop
-       of 4.54% on VDD and 5.02% on VSS misses the top's 1.8% and is open
-       (``runs/signoff_pass.rst``).
+       of 4.54% on VDD and 5.02% on VSS missed the top's 1.8%
+       (``runs/signoff_pass.rst``). The top grid was then strengthened twice,
+       and with the lane centre straps and the denser M8 and M9 mesh the
+       sign-off drop reads 1.19% and 1.21% (``runs/top_ir.rst``).
 
 
 Runs and checks

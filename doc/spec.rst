@@ -1016,12 +1016,17 @@ Power grid and IR
 above the keep-out. M9 is thin, so a bump is modelled by its pad, 16 um wide,
 which feeds each M9 strap of its own net under the pad at points 2 um apart. A
 single point a bump would overstate the drop near it. The top builds a pair of
-1.6 um M9 straps every 10 um north to south and a pair of M8 straps every 10 um
-east to west, a fifth of the bump pitch, so that one pair lies centred on every
-bump column and row, with both offsets taken from the die edge. M7 straps run
-over the lanes and the spine and connect to the lanes' M6 straps. At one pair
-on each bump row and column the top dropped 4.5% and 5.0%, and the finer pitch
-brings it near its share (``runs/top_grid.rst``).
+2.0 um M9 straps (the deck's widest) every 8.33 um north to south and a pair of
+M8 straps at the same pitch east to west, six to a bump pitch, so that one pair
+lies centred on every bump column and row, with both offsets taken from the die
+edge. M7 straps run every 10 um over the lanes and the spine and connect to the
+lanes' M6 straps. Since the lane pitch is not a multiple of 10 um, each lane
+column also gets an M7 strap of a net within 0.4 um of its centre line wherever
+the regular pitch has none within a micron, because the centre holds the
+multiplier rows. At one pair on each bump row and column the top dropped 4.5%
+and 5.0%, at five 1.6 um pairs a pitch 2.04% and 2.14%, and with the centre
+straps and the present mesh 1.19% and 1.21% (``runs/top_grid.rst``,
+``runs/top_ir.rst``).
 
 The lane grid has M1 and M2 rails every 0.54 um, M5 straps every 2.7 um and M6
 straps every 5.4 um. At an M5 pitch of 5.4 um the lane dropped 0.73% under the
