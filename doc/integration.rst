@@ -124,7 +124,7 @@ rising edge only, and has no generated or divided clock.
 The cluster's clock tree is inside the block, and its Liberty view carries the
 insertion delay from the ``clk`` pin. The die's clock must fit within the 27 ps
 setup and 8 ps hold uncertainty that the cluster is closed with. On the routed
-and extracted build of commit eb40891 the tree gives these register arrivals,
+and extracted build of commit f1cbd7d the tree gives these register arrivals,
 as the mean of early and late arrival (``make check-clock-tree``):
 
 .. list-table::
@@ -135,15 +135,21 @@ as the mean of early and late arrival (``make check-clock-tree``):
      - SS
      - FF
    * - Top registers, from the cluster ``clk`` pin
-     - 540.7 to 574.9 ps, mean 562.7 ps
-     - 326.9 to 347.3 ps, mean 339.2 ps
+     - 682.0 to 696.3 ps, mean 687.0 ps
+     - 416.0 to 433.6 ps, mean 422.6 ps
    * - Lane registers, from the lane ``clk`` pin
-     - 316.2 to 344.2 ps, mean 325.0 ps
-     - 188.4 to 207.8 ps, mean 197.6 ps
+     - 374.0 to 394.0 ps, mean 380.1 ps
+     - 218.7 to 236.4 ps, mean 225.1 ps
 
-At SS each lane's registers arrive within 3.6 ps of the top registers' mean;
-at FF they run up to 15.8 ps later. The flat timing of both levels covers both
-(``runs/signoff_pass.rst``).
+The top balances the lanes to its own registers. The eight lane ``clk`` pins
+hang on a trunk of their own, which starts at the tree's first branch point and
+has one driver a lane column. Each column is padded so that its pin arrival
+plus the lane's own insertion delay, as the lane's timing view states it, meets
+the mean arrival at the top registers at SS and at FF. The register tree is
+delayed by six buffers to match. On this build each lane's registers arrive
+between 0.0 and 6.9 ps after the top registers' mean at SS and between 4.6 ps
+before and 0.3 ps after it at FF, against the 8 ps of the specification. The
+flat timing of both levels covers both (``runs/clock_tree.rst``).
 
 ``rst_n`` is synchronous to ``clk`` and is timed as an ordinary input with the
 same budget as the operand port. The cluster has no reset synchronizer, so the
@@ -188,11 +194,17 @@ Power
 The supply nets are ``VDD`` and ``VSS``. Bumps alternate ``VDD`` and ``VSS`` on a
 50 um grid centred on the spine, with no bump above the monitor keep-out. The
 cluster's M9 straps run north to south and its M8 straps east to west, a
-``VDD``/``VSS`` pair of 1.6 um straps every 10 um, so that one pair lies centred
+``VDD``/``VSS`` pair of 2.0 um straps every 8.33 um, so that one pair lies centred
 on every bump column and row. A bump's 16 um pad covers one or two M9 straps of
 its net, and the IR analysis feeds each of them at points 2 um apart under the
 pad (``signoff/stc_cluster.sources.toml``, written by
 ``flow/cluster/bump_sources.py``).
+
+Below the mesh, M7 straps every 10 um join M8 to the lanes' M6 supply pins and
+the spine's rails, and each lane column has one more strap of a net within
+0.4 um of its centre line, where the multiplier rows draw most
+(``runs/top_ir.rst``). The mesh covers 72% of M8 and M9 over the whole
+cluster, which leaves no room for die signals over the block.
 
 The top floorplan writes the fed bump sites, with their nets and coordinates, to
 ``build/cluster/bumps.tcl`` and their count to ``build/cluster/floorplan.rpt``.
@@ -366,9 +378,9 @@ spine's west half, and that site has no bump. The keep-out holds no cluster cell
 and no cluster wire or strap uses M1 to M7 inside it. The cluster's M8 and M9
 straps pass over it. The monitor and its wiring belong to the die.
 
-In the cluster frame the keep-out spans x = 115.668 to 140.724 um and
-y = 272.970 to 298.080 um, snapped to the site and row grid. It takes the ``VSS``
-site at (128.208, 285.525) um.
+In the cluster frame the keep-out spans x = 115.020 to 140.076 um and
+y = 272.430 to 297.540 um, snapped to the site and row grid. It takes the ``VSS``
+site at (127.560, 284.985) um.
 
 
 Scan
