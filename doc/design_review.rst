@@ -173,6 +173,67 @@ Second review
        sign-off drop reads 1.19% and 1.21% (``runs/top_ir.rst``).
 
 
+Closure findings
+================
+
+Closing the sign-off runs found five more cases. They change no architecture
+and the RTL stays frozen, so they were not reviewed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - K1
+     - The power-virus run sent all-ones bitmaps, which leave the match and
+       compaction logic idle. It drew 60.15 mW a lane against 63.65 mW for the
+       sustained run, so IR judged at virus power understated the worst load.
+     - medium
+     - The virus sends 75% dense operands whose zeros never meet, so every
+       output matches four positions a block and the multipliers stay fully
+       issued while tiles turn over faster. It still draws 2.6% less than the
+       sustained run, so IR is judged at both workloads.
+     - ``virus`` run, the power runs of ``runs/virus_stimulus.rst``,
+       ``check-ir-maps``, ``check-virus-replay``
+   * - K2
+     - The top's M7 straps every 10 um fell up to 4.4 um from a lane's centre
+       line, so each lane pin's current ran along thin M6 to reach them, and
+       the M8 and M9 mesh of 1.6 um pairs carried most of the rest. The top
+       dropped 2.04% and 2.14% against 1.8%.
+     - high
+     - An M7 strap of each net beside every lane's centre line, and 2.0 um M8
+       and M9 pairs six to a bump pitch.
+     - Top sign-off ``ir``, ``check-ir-top`` (``runs/top_ir.rst``)
+   * - K3
+     - The lane clock pins were balanced at SS, but the far lanes are reached
+       with more wire, whose delay does not scale down at FF like cell delay,
+       so lanes 3 and 7 arrived 12.5 ps late at FF against 8 ps.
+     - medium
+     - The lane pins hang on a trunk of RVT inverters of their own, padded per
+       column for both corners.
+     - ``check-clock-tree`` (``runs/clock_tree.rst``)
+   * - K4
+     - A lane's drain could show ``drn_last`` in its first reset cycle, and
+       no run could see it, because the top resets its result logic first.
+     - low
+     - No change to the design. A lane bench checks the drain port through
+       resets at the end of a drain.
+     - ``lastword`` run of the lane bench (``runs/mutant_tests.rst``)
+   * - K5
+     - A configuration sent inside a tile, followed by another before the next
+       tile starts, stops the lane until reset. The second waits at the head of
+       the lane's input buffer for the first to be applied, which needs the
+       next tile's first chunk, queued behind it.
+     - high
+     - None yet. The RTL is frozen, and the integration notes forbid the
+       sequence. The case stands open in ``signoff/pending``.
+     - None. A scratch lane run showed it (``runs/mutant_tests.rst``).
+
+
 Runs and checks
 ===============
 
