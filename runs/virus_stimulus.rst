@@ -229,8 +229,10 @@ operands") is what holds the virus under it. ``signoff/pending`` keeps the
 ``virus-stimulus`` row with these figures.
 
 The stimulus file of ``make virus-stimulus`` passes ``make check-virus-replay``
-(19,068 cycles, digest ``b7d8a4fec7984114``). The same check failed on a copy
-with one changed payload beat (``runs/checks_fail.rst``).
+(19,068 cycles, digest ``b7d8a4fec7984114``), in the project's simulator and,
+run by hand, in the sign-off command's Verilator build of the bench. The same
+check failed on a copy with one changed payload beat
+(``runs/checks_fail.rst``).
 
 What failed or went unchecked
 -----------------------------
@@ -242,9 +244,13 @@ What failed or went unchecked
   sign-off power check.
 - Glitch power is left out by the power check, so operand patterns that
   raise glitching in the multipliers were not weighed.
-- The whole sign-off runs, gatesim and mutants among them, were not run with
-  the new bench. The 12 bench runs passed in the simulator on the RTL, and the
-  virus run passed on the lane and top netlists inside the power runs.
-- The sustained run's cycle count differs between the two simulators (15,460
-  in the project's simulator, 15,549 in Verilator), which was already so
-  before this change; the virus run gives 19,068 in both.
+- The whole sign-off runs, gatesim, mutants and coverage among them, were not
+  run with the new bench. ``signoff run signoff/stc_cluster.toml --only
+  design,bench`` passed at 78e2912 (15 of 15 bench items), the 12 runs passed
+  in the project's simulator, and the virus run passed on the lane and top
+  netlists inside the power runs.
+- Several runs take a different number of cycles in the project's simulator
+  and in Verilator (the sustained run 15,460 against 15,549), which was so
+  before this change and stays so after the time-zero fix of 78e2912. The
+  virus run takes 19,068 cycles in both, and since that fix the two write the
+  same stimulus on every input of every line.
