@@ -425,15 +425,29 @@ an estimate. Power counts each macro at a fixed 2.5 mW (single-port) or 3.0 mW
 (regfile) at full rate, so every power and IR figure is an estimate too.
 
 
+Known limits
+============
+
+- A configuration sent inside a tile, followed by a second one before the next
+  tile starts, stops the lane until reset. The second waits at the head of the
+  lane's input buffer for the first to be applied, which needs the next tile's
+  first chunk, queued behind it. The die must not send a second configuration
+  between a configuration inside a tile and the start of the next tile.
+- The power-virus stimulus draws 2.6% less than the sustained workload, so the
+  die's IR budget should take the sustained power of a lane (63.65 mW on the
+  f553356 build) as the worst.
+- The macros' views are typical-only, so every slack through a macro and every
+  power and IR figure is an estimate.
+
 Open items
 ==========
 
-Both levels have been routed to GDS, and the RTL is frozen at 3baf568. Whole
-sign-off runs on the build of commit eb40891 were stopped before their DRC
-ended (``runs/signoff_pass.rst``). The items below are open; the misses among
-them stand in ``signoff/pending``.
+The RTL is frozen at 3baf568. Both levels reach GDS, and whole sign-off runs on
+the build of commit f1cbd7d are recorded in ``runs/signoff_fourth.rst``. The
+items below are open, and the misses among them stand in ``signoff/pending``.
 
-- IR at the top with the lanes' own power counted (4.54% and 5.02% against
-  1.8%), and the sustained workload's IR maps
-- DRC at both levels, and a whole run with a verdict
-- The clock tree targets of the specification
+- The clean-checkout ``make signoff`` run that signs the design off, and
+  release 1.0.
+- Lane mutants 90 and 96, which change no output for any allowed input.
+- The configuration sequence above.
+@OPEN_INTEGRATION@

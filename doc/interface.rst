@@ -236,6 +236,12 @@ configuration that arrives next binds to tile C. A and B keep the old K and C
 starts with the new one. A configuration sent inside a tile binds to the next
 chunk and takes effect at the first tile start on or after that chunk.
 
+Note that the wait above never ends in one case. If a configuration is sent
+inside a tile and a second one follows before the next tile starts, the second
+waits for a tile start whose first chunk is queued behind it, and the lane
+stops until reset. The host must not send that sequence. This is an open fault
+of the design (closure finding K5 of the design review).
+
 
 Malformed headers
 =================
