@@ -450,4 +450,3 @@ items below are open, and the misses among them stand in ``signoff/pending``.
   release 1.0.
 - Lane mutants 90 and 96, which change no output for any allowed input.
 - The configuration sequence above.
-@OPEN_INTEGRATION@
