@@ -1001,8 +1001,8 @@ module stc_tb;
   endtask
 
   // MEASUREMENTS
-  // Steady-state cycles per tile of one lane: spacing of its res_last beats,
-  // leaving out the first tile, which includes the pipeline fill.
+  // Steady-state cycles per tile of one lane, from the spacing of its res_last
+  // beats. The first tile is left out, since it includes the pipeline fill.
   function automatic int steady_tile_cycles(int lane);
     int count;
     count = tile_last_cycle[lane].size();
