@@ -91,8 +91,8 @@ proc pin_slew {pin corner} {
   return $high
 }
 
-# Registers as the clock tree targets count them: neither macros, lanes nor
-# clock gates.
+# Registers as the clock tree targets count them, without macros, lanes and
+# clock gates
 proc register_mean {corner} {
   set total 0.0
   set count 0
@@ -121,10 +121,10 @@ proc lane_offset {lane corner} {
 # 0.575 of its SS delay at FF, where the registers' paths keep about 0.55, so
 # lanes that met the register mean at SS arrived up to 21 ps late at FF. The
 # lane pins are therefore fed by a trunk of their own from the point where the
-# builder's tree first branches: RVT inverters, which keep less of their SS
-# delay at FF than LVT cells, at most lane_trunk_step apart along the spine
-# north of the keep-out, and a driver at each lane column for its north and
-# south lane pin. The far lanes set how much the registers' tree is delayed
+# builder's tree first branches. The trunk is a chain of RVT inverters, which
+# keep less of their SS delay at FF than LVT cells, at most lane_trunk_step
+# apart along the spine north of the keep-out, with a driver at each lane
+# column for its north and south lane pin. The far lanes set how much the registers' tree is delayed
 # behind that point, and the nearer columns make up their delay with RVT pads
 # at the column. Each column is aimed at the SS offset that puts its SS and FF
 # offsets equally far from the register mean.
@@ -151,7 +151,7 @@ foreach flavour {R L SL} {
 }
 set register_pad_delay 19.0                       ;# ps at SS, a BUFx12f with one load
 # Routed and extracted, the lane pins came out later than the tree stage had
-# estimated: by 0 to 7 ps at SS on the three nearer columns and by 5 to 13 ps
+# estimated, by 0 to 7 ps at SS on the three nearer columns and by 5 to 13 ps
 # on the far east column over seven builds, and at FF by about 0.65 of that.
 # Each column is aimed early by the amount below.
 set lane_trunk_route_delay {2.0 2.0 2.0 7.0}      ;# ps at SS, west to east
@@ -173,7 +173,7 @@ proc trunk_cell {master name x y input} {
 }
 
 # Inverters spaced evenly along the path, upright first, the last one at its
-# end; the trunk's polarity flips with each.
+# end. The trunk's polarity flips with each.
 proc trunk_chain {name input from to} {
   lassign $from x0 y0
   lassign $to x1 y1
@@ -240,7 +240,7 @@ proc pin_center {pin} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
-# Column offsets: the mean of its north and south lane at each corner
+# Mean offset of a column's north and south lane at each corner
 proc column_offsets {column} {
   set result {}
   foreach corner {slow fast} {
@@ -250,9 +250,6 @@ proc column_offsets {column} {
   return $result
 }
 
-# How late a column is against the SS offset that puts its SS and FF offsets
-# equally far from the mean, where FF moves by about 0.55 of SS. The offsets
-# are first moved by what routing adds to the column.
 # The worse of a column's SS and FF offsets, as routing will leave them
 proc column_worst {column} {
   lassign [column_offsets $column] slow fast
@@ -260,6 +257,9 @@ proc column_worst {column} {
   expr {max(abs($slow + $allowance), abs($fast + $::lane_trunk_route_fast * $allowance))}
 }
 
+# How late a column is against the SS offset that puts its SS and FF offsets
+# equally far from the mean, where FF moves by about 0.55 of SS. The offsets
+# are first moved by what routing adds to the column.
 proc column_lateness {column} {
   lassign [column_offsets $column] slow fast
   set allowance [lindex $::lane_trunk_route_delay [lsearch $::column_xs $column]]
@@ -278,7 +278,7 @@ set ::clock_tree_built 1
 source $script_dir/../common/constraints.tcl
 set_propagated_clock [all_clocks]
 
-# The trunk starts where the builder's tree first branches: every register
+# The trunk starts where the builder's tree first branches. Every register
 # and lane shares the path up to there, so its delay and derates cancel
 # between them.
 set root_buffer ""
