@@ -82,7 +82,7 @@ def main():
         distance = min(candidates)[0]
         if distance > arguments.reach:
             sys.exit(f"bump {net} at ({x}, {y}): nearest {net} strap is {distance:.3f} um away")
-        # M9 is thin, so the pad's size counts: the bump feeds every strap of its
+        # M9 is thin, so the pad's size counts. The bump feeds every strap of its
         # net that the pad covers, at points along the whole pad.
         points = int(arguments.pad / arguments.step) + 1
         for distance, centre, low, high, width in sorted(candidates):

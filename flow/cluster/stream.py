@@ -9,7 +9,8 @@ gds_dir = os.path.join(platform, "gds")
 flavours = ["R", "L", "SL"]
 
 # READ THE DEF
-# LEF paths count from the DEF's folder, so every one is given here in full. Every LEF macro becomes an empty cell, filled below.
+# LEF paths count from the DEF's folder, so every one is given here in full.
+# Every LEF macro becomes an empty cell, filled below.
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
