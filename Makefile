@@ -134,7 +134,8 @@ cluster-layout: build/cluster/final.gds build/cluster/bump_sources.toml $(LANE_V
 
 # Only a PASS verdict passes the step. OPEN exits 0 but is not signed off.
 # SIGNOFF_RECORD=--record writes the run's main figures to runs/signoff.csv,
-# which the record check compares later runs with; commit the file after it.
+# which the record check compares later runs with. Commit the file after such
+# a run.
 SIGNOFF_RECORD ?=
 
 signoff-lane:

@@ -1,7 +1,7 @@
 # EARLY SIGN-OFF
 # Constraints and taps of each level before routing. The top runs on its
-# synthesized netlist until the top flow places it in CI; give
-# EARLY_CLUSTER_INPUT=build/cluster/place.def then.
+# synthesized netlist until the top flow places it in CI. From then on, give
+# EARLY_CLUSTER_INPUT=build/cluster/place.def.
 EARLY_LANE_INPUT ?= build/lane/legalize.def
 EARLY_CLUSTER_INPUT ?= build/cluster/synth.v
 
@@ -16,7 +16,6 @@ early-cluster: $(EARLY_CLUSTER_INPUT) $(MACRO_VIEWS)
 # build/ci/logs. Three chains run side by side, because the two sign-off runs
 # with their mutants take longer than the layout chain.
 CI := build/ci
-# Coverage joins once the RTL is frozen.
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_STEPS := lane-flow eq-lane early-lane floorplan-lane model-tests cycle-model signoff-lane \
   signoff-cluster early-cluster

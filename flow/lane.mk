@@ -1,5 +1,5 @@
-# The stamp rules live in the Makefile, which may include this file before it
-# defines its own stamp function, so the prerequisites name the stamp files directly.
+# The same stamp files as the Makefile's hashes function, under a name of this
+# file's own, so the rules below do not depend on where the file is included.
 lane_hashes = $(addprefix build/stamps/,$(addsuffix .sha256,$(1)))
 
 LANE_LAYOUT_TCL := flow/lane/corners.tcl flow/common/platform.tcl flow/common/constraints.tcl \
