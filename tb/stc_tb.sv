@@ -775,7 +775,7 @@ module stc_tb;
   function automatic logic [3:0] zero_slots(int count);
     logic [3:0] slots;
     slots = '0;
-    while ($countones(slots) < count)
+    while ($countones(slots) < count && slots != 4'hF)
       slots[random_below(4)] = 1'b1;
     return slots;
   endfunction
