@@ -216,18 +216,16 @@ the bumps to the lanes' supply pins. The lanes use 0.6% more inside, so the
 cluster as a whole stays within 2.4%, which is 3% at 1.25 times power-virus
 power. The die's own drop above the bumps is not part of this budget.
 
-Under the power-virus workload a lane draws 62.03 mW (36.5 mW of it the fixed
-macro power) and the cluster 512.0 mW, at TT (aa3440b, ``runs/virus_stimulus.rst``);
-under the sustained workload 63.65 mW and 525 mW (``runs/signoff_third.rst``).
-The sustained run draws the most, so IR must be judged at both workloads. The
-lane's own drop is 0.385% on ``VDD`` and 0.327% on ``VSS`` under both. The
-cluster's, with each lane counted at its own run's power, reads 2.10% and
-2.21% under the virus and 2.16% and 2.27% under the sustained run in the
-sign-off analysis, which draws each lane pin's current at the pin's centre. In
-``make check-ir-top``, which spreads that current over the pin shapes, it reads
-0.98% and 1.41% under the virus and 0.97% and 1.45% under the sustained run
-(``runs/top_grid.rst``, ``runs/virus_stimulus.rst``). All power and IR figures
-are estimates on typical-only macro views.
+Under the power-virus workload a lane draws 62.45 mW (36.5 mW of it the fixed
+macro power) and the cluster 516.0 mW, at TT, on the build of f1cbd7d
+(``runs/signoff_fourth.rst``). Under the sustained workload a lane drew
+63.65 mW and the cluster 525 mW on the f553356 build (``runs/signoff_third.rst``).
+The sustained run draws 2.6% more, so IR must be judged at both workloads. On
+f1cbd7d the lane's own drop is 0.369% on ``VDD`` and 0.313% on ``VSS``, and the
+cluster's, with each lane counted at its run's power, is 1.23% and 1.26% in the
+sign-off analysis and 0.864% and 1.175% in ``make check-ir-top``, which spreads each
+lane's current over its pin shapes. The sustained drop has not been analysed on
+this build. All power and IR figures are estimates on typical-only macro views.
 
 
 Power-virus stimulus

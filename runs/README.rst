@@ -301,6 +301,26 @@ that rests on them is an estimate.
      - not read
      - not run
      - layout unchanged
+   * - ``signoff_fourth.rst``
+     - f1cbd7d (RTL 3baf568)
+     - lane
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +49.9
+     - 0.0
+     - +9.5 (FF)
+     - not read
+     - 0 (68 of 338 windows)
+     - 15,981 um2 cells
+   * - ``signoff_fourth.rst``
+     - f1cbd7d (RTL 3baf568)
+     - cluster
+     - GDS, whole sign-off, SIGNOFF PASS
+     - +44.1
+     - 0.0
+     - +6.0 (FF)
+     - not read
+     - 0 (639 of 3,192 windows)
+     - 316,402 um2 die
 
 ``runs/signoff.csv`` holds the main figures of the last run recorded with
 ``signoff run ... --record`` (``make signoff-lane SIGNOFF_RECORD=--record``);

@@ -1,19 +1,19 @@
 name,figure,value
 stc_cluster,bench_pairs,12
 stc_cluster,bench_tile_cycles,2838
-stc_cluster,cell_area_um2,4585.5
+stc_cluster,cell_area_um2,4733.72
 stc_cluster,core_area_um2,26033.7
 stc_cluster,die_area_um2,316402
 stc_cluster,excepted_endpoints,250
 stc_cluster,exceptions,3
-stc_cluster,hold_slack_ns,0.010709
+stc_cluster,hold_slack_ns,0.005994
 stc_cluster,period_ns,0.909
-stc_cluster,power_mw,494.863
-stc_cluster,setup_slack_ns,0.100236
+stc_cluster,power_mw,516.003
+stc_cluster,setup_slack_ns,0.044053
 stc_cluster,synth_cells,18604
 stc_cluster,tile_pair_cycles,34056
 stc_cluster,timed_endpoints,32676
-stc_cluster,wire_length_um,535050
+stc_cluster,wire_length_um,532256
 stc_lane,bench_pairs,12
 stc_lane,bench_tile_cycles,2838
 stc_lane,cell_area_um2,15980.6
