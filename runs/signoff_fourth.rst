@@ -213,7 +213,15 @@ What failed or went unchecked
   netlists were kept from the earlier build, and the steps were started by
   hand in the order that ``make signoff`` uses.
 - ``drc`` checks a fifth of each level's windows, as the command does.
-- CI was not run since the lane bench joined it.
 - Comment-only changes to the flow and the testbench that were written during
   these runs were merged after them. They change no command, so the layouts
   are unchanged, but their stages will rerun in the next build.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of afbdca9, with an empty ``HOME``, passed 9 of 9
+steps in 16 minutes, with the lane bench in the lane's sign-off steps. The
+slowest were ``signoff-cluster`` (844 s), ``signoff-lane`` (735 s) and
+``early-lane`` (532 s). bc15de9 after it changes only the README and the
+wording of two pending rows.
