@@ -126,11 +126,11 @@ include checks/checks.mk
 # command on the lane and on the top, then the own checks. Every step runs
 # whatever failed before it, and the summary lists each one.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_STEPS = lane-layout signoff-lane cluster-layout signoff-cluster $(OWN_CHECKS)
 SIGNOFF_LOGS := build/signoff/logs
 
 lane-layout: build/lane/final.gds $(MACRO_VIEWS)
 cluster-layout: build/cluster/final.gds build/cluster/bump_sources.toml $(LANE_VIEW_FILES)
+ir-sustained-lane: $(IR_RUNS)/lane-sustained/report.json
 
 # Only a PASS verdict passes the step. OPEN exits 0 but is not signed off.
 # SIGNOFF_RECORD=--record writes the run's main figures to runs/signoff.csv,
@@ -148,19 +148,65 @@ signoff-cluster:
 	signoff run signoff/stc_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOGS)/stc_cluster.verdict
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/stc_cluster.verdict
 
+# PHASES
+# Phases run one after another. In a phase, the streams (split by commas) run
+# side by side and the steps of a stream (joined by +) one after another. The
+# lane's sign-off run and its sustained power run each build a 10 GB simulator,
+# so no phase holds more than two such builds. Thread counts are fixed, so a
+# run repeats exactly.
+SIGNOFF_LANE_JOBS ?= 8
+SIGNOFF_CLUSTER_JOBS ?= 10
+SIGNOFF_PHASES := \
+  lane-layout,synth-cluster \
+  signoff-lane,cluster-layout+ir-sustained-lane \
+  signoff-cluster,check-slvt+check-floorplan-lane+check-floorplan-cluster+check-clock-tree+check-flat-timing+check-grid-drc \
+  check-ir-maps+check-ir-top,check-scan-lane+check-scan-cluster+check-reset-x+check-virus-replay
+comma := ,
+SIGNOFF_STEPS := $(subst +, ,$(subst $(comma), ,$(SIGNOFF_PHASES)))
+
+signoff_stream = for step in $$(echo $(1) | tr + ' '); do \
+    case $$step in \
+      signoff-lane) jobs=$(SIGNOFF_LANE_JOBS) ;; \
+      signoff-cluster) jobs=$(SIGNOFF_CLUSTER_JOBS) ;; \
+      *) jobs=$(SIGNOFF_JOBS) ;; \
+    esac; \
+    start=$$(date +%s); \
+    if $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=$$jobs > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=PASS; \
+    else result=FAIL; fi; \
+    printf '%-24s %s %5d s  %s\n' $$step $$result $$(( $$(date +%s) - start )) \
+      "$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$step.log | tail -1)" | tee $(SIGNOFF_LOGS)/$$step.result; \
+  done
+
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
+	@rm -f $(SIGNOFF_LOGS)/*.result
+	@for phase in $(SIGNOFF_PHASES); do \
+	  for stream in $$(echo $$phase | tr , ' '); do \
+	    ( $(call signoff_stream,$$stream) ) & \
+	  done; \
+	  wait; \
+	done
 	@failed=0; \
 	  for step in $(SIGNOFF_STEPS); do \
-	    start=$$(date +%s); \
-	    if $(MAKE) --no-print-directory $$step > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=PASS; \
-	    else result=FAIL; failed=$$((failed + 1)); fi; \
-	    printf '%-20s %s %5d s  %s\n' $$step $$result $$(( $$(date +%s) - start )) \
-	      "$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$step.log | tail -1)"; \
+	    test "$$(awk '{print $$2}' $(SIGNOFF_LOGS)/$$step.result 2>/dev/null)" = PASS || failed=$$((failed + 1)); \
 	  done; \
 	  echo "$$failed of $(words $(SIGNOFF_STEPS)) steps failed"; test $$failed -eq 0
 
-.PHONY: lane-layout cluster-layout signoff-lane signoff-cluster signoff
+# RELEASE BARS
+# The sign-off command's release run of each level, on the build that make
+# signoff left, in folders of their own.
+signoff-release-lane:
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/stc_lane.toml --release -j $(SIGNOFF_JOBS) --out build/release/stc_lane 2>&1 \
+	  | tee $(SIGNOFF_LOGS)/stc_lane.release
+
+signoff-release-cluster:
+	@mkdir -p $(SIGNOFF_LOGS)
+	signoff run signoff/stc_cluster.toml --release -j $(SIGNOFF_JOBS) --out build/release/stc_cluster 2>&1 \
+	  | tee $(SIGNOFF_LOGS)/stc_cluster.release
+
+.PHONY: lane-layout cluster-layout ir-sustained-lane signoff-lane signoff-cluster signoff signoff-release-lane \
+  signoff-release-cluster
 
 # HAND-OFF
 # The views that chip integration takes, from one build into one folder: GDS,

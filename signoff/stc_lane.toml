@@ -1,5 +1,7 @@
 include = "signoff/stc_lane.limits.toml"
 design = "designs/stc_lane.json"
+# The sustained run builds its netlist simulator beside other runs.
+patience = 3
 
 # The bench run whose activity gives power and IR drop. The sustained run
 # (-D workload=sustained) gives the second set of drop maps.
