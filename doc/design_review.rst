@@ -198,7 +198,7 @@ and the RTL stays frozen, so they were not reviewed again.
        issued while tiles turn over faster. It still draws 2.6% less than the
        sustained run, so IR is judged at both workloads.
      - ``virus`` run, the power runs of ``runs/virus_stimulus.rst``,
-       ``check-ir-maps``, ``check-virus-replay``
+       ``check-ir-maps`` and ``check-virus-replay`` (``runs/release_1_0.rst``)
    * - K2
      - The top's M7 straps every 10 um fell up to 4.4 um from a lane's centre
        line, so each lane pin's current ran along thin M6 to reach them, and
@@ -207,7 +207,8 @@ and the RTL stays frozen, so they were not reviewed again.
      - high
      - An M7 strap of each net beside every lane's centre line, and 2.0 um M8
        and M9 pairs six to a bump pitch.
-     - Top sign-off ``ir``, ``check-ir-top`` (``runs/top_ir.rst``)
+     - Top sign-off ``ir``, ``check-ir-top`` (``runs/top_ir.rst``,
+       ``runs/release_1_0.rst``)
    * - K3
      - The lane clock pins were balanced at SS, but the far lanes are reached
        with more wire, whose delay does not scale down at FF like cell delay,
@@ -215,7 +216,8 @@ and the RTL stays frozen, so they were not reviewed again.
      - medium
      - The lane pins hang on a trunk of RVT inverters of their own, padded per
        column for both corners.
-     - ``check-clock-tree`` (``runs/clock_tree.rst``)
+     - ``check-clock-tree`` (``runs/clock_tree.rst``,
+       ``runs/release_1_0.rst``)
    * - K4
      - A lane's drain could show ``drn_last`` in its first reset cycle, and
        no run could see it, because the top resets its result logic first.

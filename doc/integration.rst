@@ -124,8 +124,9 @@ rising edge only, and has no generated or divided clock.
 The cluster's clock tree is inside the block, and its Liberty view carries the
 insertion delay from the ``clk`` pin. The die's clock must fit within the 27 ps
 setup and 8 ps hold uncertainty that the cluster is closed with. On the routed
-and extracted build of commit f1cbd7d the tree gives these register arrivals,
-as the mean of early and late arrival (``make check-clock-tree``):
+and extracted build of release 1.0 (commit 85de78a) the tree gives these
+register arrivals, as the mean of early and late arrival (``make
+check-clock-tree``):
 
 .. list-table::
    :header-rows: 1
@@ -216,16 +217,45 @@ the bumps to the lanes' supply pins. The lanes use 0.6% more inside, so the
 cluster as a whole stays within 2.4%, which is 3% at 1.25 times power-virus
 power. The die's own drop above the bumps is not part of this budget.
 
-Under the power-virus workload a lane draws 62.45 mW (36.5 mW of it the fixed
-macro power) and the cluster 516.0 mW, at TT, on the build of f1cbd7d
-(``runs/signoff_fourth.rst``). Under the sustained workload a lane drew
-63.65 mW and the cluster 525 mW on the f553356 build (``runs/signoff_third.rst``).
-The sustained run draws 2.6% more, so IR must be judged at both workloads. On
-f1cbd7d the lane's own drop is 0.369% on ``VDD`` and 0.313% on ``VSS``, and the
-cluster's, with each lane counted at its run's power, is 1.23% and 1.26% in the
-sign-off analysis and 0.864% and 1.175% in ``make check-ir-top``, which spreads each
-lane's current over its pin shapes. The sustained drop has not been analysed on
-this build. All power and IR figures are estimates on typical-only macro views.
+The figures below are those of the release 1.0 build (``runs/release_1_0.rst``),
+at TT, with each lane counted at its own run's power. The sustained workload
+draws 2.5 to 2.6% more than the power virus, so IR is judged at both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level and workload
+     - Power
+     - ``VDD`` drop
+     - ``VSS`` drop
+     - Limit
+   * - Lane, power virus
+     - 62.45 mW
+     - 0.369%
+     - 0.313%
+     - 0.6%
+   * - Lane, sustained
+     - 64.05 mW
+     - 0.368%
+     - 0.313%
+     - 0.6%
+   * - Cluster, power virus
+     - 516.00 mW
+     - 1.232%
+     - 1.258%
+     - 1.8%
+   * - Cluster, sustained
+     - 529.03 mW
+     - 1.263%
+     - 1.289%
+     - 1.8%
+
+Of a lane's power, 36.5 mW is the fixed macro power. The cluster's worst
+points lie on the centre line of the third lane column, over ``u_lane_2``
+(``VDD``) and ``u_lane_6`` (``VSS``). ``make check-ir-top``, which spreads each
+lane's current over its pin shapes, gives 0.864% and 1.175% at the virus
+power. All power and IR figures are estimates on typical-only macro views.
 
 
 Power-virus stimulus
@@ -432,19 +462,22 @@ Known limits
   first chunk, queued behind it. The die must not send a second configuration
   between a configuration inside a tile and the start of the next tile.
 - The power-virus stimulus draws 2.6% less than the sustained workload, so the
-  die's IR budget should take the sustained power of a lane (63.65 mW on the
-  f553356 build) as the worst.
+  die's IR budget should take the sustained power as the worst: 64.05 mW a
+  lane and 529.03 mW for the cluster on the release 1.0 build.
 - The macros' views are typical-only, so every slack through a macro and every
   power and IR figure is an estimate.
 
 Open items
 ==========
 
-The RTL is frozen at 3baf568. Both levels reach GDS, and whole sign-off runs on
-the build of commit f1cbd7d are recorded in ``runs/signoff_fourth.rst``. The
-items below are open, and the misses among them stand in ``signoff/pending``.
+The RTL is frozen at 3baf568. Release 1.0 is commit 85de78a: from a clean
+checkout of it, ``make signoff`` gives SIGNOFF PASS at both levels with every
+own check passing, and ``make handoff`` writes the views above
+(``runs/release_1_0.rst``). The items below are open, and the misses among
+them stand in ``signoff/pending``.
 
-- The clean-checkout ``make signoff`` run that signs the design off, and
-  release 1.0.
+- The release runs of the sign-off command (``signoff run --release``) on the
+  release 1.0 build, which are not recorded yet.
 - Lane mutants 90 and 96, which change no output for any allowed input.
 - The configuration sequence above.
+- The power virus is not the highest-power workload, as above.

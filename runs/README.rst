@@ -321,6 +321,26 @@ that rests on them is an estimate.
      - not read
      - 0 (639 of 3,192 windows)
      - 316,402 um2 die
+   * - ``release_1_0.rst``
+     - 85de78a, clean checkout (RTL 3baf568)
+     - lane
+     - GDS, ``make signoff``, SIGNOFF PASS
+     - +49.9
+     - 0.0
+     - +9.5 (FF)
+     - not read
+     - 0 (68 of 338 windows)
+     - 15,981 um2 cells
+   * - ``release_1_0.rst``
+     - 85de78a, clean checkout (RTL 3baf568)
+     - cluster
+     - GDS, ``make signoff``, SIGNOFF PASS
+     - +44.1
+     - 0.0
+     - +6.0 (FF)
+     - not read
+     - 0 (639 of 3,192 windows)
+     - 316,402 um2 die
 
 ``runs/signoff.csv`` holds the main figures of the last run recorded with
 ``signoff run ... --record`` (``make signoff-lane SIGNOFF_RECORD=--record``);
