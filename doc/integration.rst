@@ -476,8 +476,8 @@ own check passing, and ``make handoff`` writes the views above
 (``runs/release_1_0.rst``). The items below are open, and the misses among
 them stand in ``signoff/pending``.
 
-- The release runs of the sign-off command (``signoff run --release``) on the
-  release 1.0 build, which are not recorded yet.
+- The top's release run of the sign-off command (``signoff run --release``)
+  on the release 1.0 build, which is not recorded yet. The lane's passes.
 - Lane mutants 90 and 96, which change no output for any allowed input.
 - The configuration sequence above.
 - The power virus is not the highest-power workload, as above.

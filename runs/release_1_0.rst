@@ -264,12 +264,30 @@ Release runs
 ------------
 
 The release runs (``make signoff-release-lane SIGNOFF_JOBS=4`` and ``make
-signoff-release-cluster``) started on the same build once the lane's whole run
-had passed. The top's first release run, at ``-j 12`` beside the third phase
-of ``make signoff``, was killed by the kernel 12 minutes in, when the
-machine's memory ran out; it had been given the highest kill priority, so
-that no step of ``make signoff`` would be the one taken. It was started again
-alone after ``make signoff`` at ``-j 11``. Neither verdict is recorded yet.
+signoff-release-cluster``) ran on the same build after the lane's whole run
+had passed. At a release, an extra bench does not count for mutants or
+coverage, and nothing may be open.
+
+The lane's release run passed in 2 hours 28 minutes, beside the third and
+fourth phases. The bench alone catches 29 of 30 mutants and 17 of 20 control
+mutants (the bars are 26 and 14), since the ``lastword`` run no longer counts
+and 109 joins the survivors::
+
+  PASS  mutants      2 of 2 items passed, 8846 s
+          note: survivor 10 (all): rtl/stc_clock_gate.sv:9: u_operand.g_row_dpg[0].g_pass[0].g_row[0].g_half[0].u_row_gate.test_en inverted at pin SE of ...
+          note: survivor 90 (control): rtl/stc_match.sv:225: u_match.g_dpg[1].cur_spent stuck at 0 in '!cur_spent', in the logic of u_match.g_dpg[1].stay_at
+          note: survivor 96 (control): rtl/stc_loader.sv:66: u_lane_in.wgt_ready stuck at 1 in 'wgt_valid && wgt_map && wgt_ready', in the logic of u_loader.take_wmap
+          note: survivor 109 (control): rtl/stc_drain.sv:160: g_accum[0].u_accum.rst_n stuck at 1 in 'if (!rst_n) begin', in the logic of u_drain.drn_last
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS stc_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal those of the lane's whole run.
+
+The top's first release run, at ``-j 12`` beside the third phase of ``make
+signoff``, was killed by the kernel 12 minutes in, when the machine's memory
+ran out. It had been given the highest kill priority, so that no step of
+``make signoff`` would be the one taken. It was started again after ``make
+signoff`` at ``-j 11``, and its verdict is not recorded yet.
 
 What failed or went unchecked
 -----------------------------
