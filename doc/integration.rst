@@ -142,6 +142,26 @@ check-clock-tree``):
      - 374.0 to 394.0 ps, mean 380.1 ps
      - 218.7 to 236.4 ps, mean 225.1 ps
 
+The whole sign-off runs of the same build also give a clock arrival figure at
+each corner, TT included, within 6.4 ps of the means above at SS and FF:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Registers
+     - SS
+     - TT
+     - FF
+   * - Top registers, from the cluster ``clk`` pin
+     - 693.4 ps
+     - 524.5 ps
+     - 428.2 ps
+   * - Lane registers, from the lane ``clk`` pin
+     - 377.6 ps
+     - 280.0 ps
+     - 224.6 ps
+
 The top balances the lanes to its own registers. The eight lane ``clk`` pins
 hang on a trunk of their own, which starts at the tree's first branch point and
 has one driver a lane column. Each column is padded so that its pin arrival
@@ -158,6 +178,61 @@ die must release reset in step with ``clk``. Reset must be held low for at least
 eight cycles with the clock running. Counting the first edge that samples
 ``rst_n`` high as edge 0, ``op_ready`` rises right after edge 8 and the first beat
 can be taken at edge 9.
+
+
+Pins
+====
+
+The signal pins of the release 1.0 abstract (``stc_cluster.lef``), by
+interface. Every pin lies within the spine band (y = 260.010 to 309.960 um) of
+its edge, on M4 or M6. The budgets are those of Port timing below, in
+``func``; in ``shift`` every port has 3,000 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 10 20 18
+
+   * - Interface
+     - Pins
+     - Edge
+     - Layers
+     - y span (um)
+     - Budget in ``func``
+   * - Clock
+     - ``clk`` in
+     - west
+     - M6
+     - 284.944
+     - see Clock and reset
+   * - Reset
+     - ``rst_n`` in
+     - west
+     - M4
+     - 276.396
+     - 360 ps in
+   * - Operand
+     - ``op_valid``, ``op_data[255:0]`` in; ``op_ready``, ``op_error`` out
+     - west
+     - M4, M6
+     - 269.328 to 300.688
+     - 360 ps in, 450 ps out
+   * - Result
+     - ``res_ready`` in; ``res_valid``, ``res_last``, ``res_lane[2:0]``,
+       ``res_data[255:0]`` out
+     - east
+     - M4, M6
+     - 264.588 to 306.576
+     - 360 ps in, 450 ps out
+   * - Scan
+     - ``scan_en``, ``scan_in[124:0]`` in; ``scan_out[124:0]`` out
+     - west
+     - M4, M6
+     - 261.132 to 308.880
+     - ``scan_en`` held low; ``scan_in`` and ``scan_out`` hold only
+
+Pin positions are the mean of each pin's shapes in the abstract. The
+abstract's readback (``runs/release_1_0.rst``) counts 774 signal pins, 512 on
+the west edge and 262 on the east.
 
 
 Port timing
