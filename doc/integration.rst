@@ -547,12 +547,11 @@ Open items
 
 The RTL is frozen at 3baf568. Release 1.0 is commit 85de78a: from a clean
 checkout of it, ``make signoff`` gives SIGNOFF PASS at both levels with every
-own check passing, and ``make handoff`` writes the views above
-(``runs/release_1_0.rst``). The items below are open, and the misses among
-them stand in ``signoff/pending``.
+own check passing, the sign-off command's release runs pass at both levels,
+and ``make handoff`` writes the views above (``runs/release_1_0.rst``). The
+items below are open, and the misses among them stand in
+``signoff/pending``.
 
-- The top's release run of the sign-off command (``signoff run --release``)
-  on the release 1.0 build, which is not recorded yet. The lane's passes.
 - Lane mutants 90 and 96, which change no output for any allowed input.
 - The configuration sequence above.
 - The power virus is not the highest-power workload, as above.

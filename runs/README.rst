@@ -324,7 +324,7 @@ that rests on them is an estimate.
    * - ``release_1_0.rst``
      - 85de78a, clean checkout (RTL 3baf568)
      - lane
-     - GDS, ``make signoff``, SIGNOFF PASS
+     - GDS, ``make signoff`` and ``--release``, SIGNOFF PASS
      - +49.9
      - 0.0
      - +9.5 (FF)
@@ -334,7 +334,7 @@ that rests on them is an estimate.
    * - ``release_1_0.rst``
      - 85de78a, clean checkout (RTL 3baf568)
      - cluster
-     - GDS, ``make signoff``, SIGNOFF PASS
+     - GDS, ``make signoff`` and ``--release``, SIGNOFF PASS
      - +44.1
      - 0.0
      - +6.0 (FF)

@@ -285,9 +285,52 @@ Its figures equal those of the lane's whole run.
 
 The top's first release run, at ``-j 12`` beside the third phase of ``make
 signoff``, was killed by the kernel 12 minutes in, when the machine's memory
-ran out. It had been given the highest kill priority, so that no step of
-``make signoff`` would be the one taken. It was started again after ``make
-signoff`` at ``-j 11``, and its verdict is not recorded yet.
+ran out (47.8 of 48.3 GB in use). It had been given the highest kill
+priority, so that no step of ``make signoff`` would be the one taken. It was
+started again after ``make signoff`` at ``-j 11``, beside the end of the
+lane's release run, and passed in 1 hour 37 minutes::
+
+  PASS  mutants      2 of 2 items passed, 2432 s
+  PASS  drc          3 of 3 items passed, 5847 s
+          note: the deck ran on 639 of the die's 3192 windows; --seed draws others
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS stc_cluster: 31 passed; not applicable: frozen, antenna, faults
+
+The top has no extra bench, so its mutant and coverage figures are those of
+the whole run (28 of 30 and 18 of 20; 100% of lines and branches). Every
+figure of both release runs but the simulator's run time equals that of the
+whole run of its level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Run
+     - Verdict
+     - Checks passed
+     - Time
+   * - Lane, whole (``make signoff``)
+     - SIGNOFF PASS
+     - 29
+     - 1 h 24 min
+   * - Top, whole (``make signoff``)
+     - SIGNOFF PASS
+     - 31
+     - 1 h 55 min
+   * - Lane, ``--release``
+     - SIGNOFF PASS
+     - 29
+     - 2 h 28 min
+   * - Top, ``--release``
+     - SIGNOFF PASS
+     - 31
+     - 1 h 37 min
+
+The open items of ``signoff/pending`` (lane mutants 90 and 96, the
+configuration sequence of design review K5 and the virus's power) name no
+check of the command, and no check failed, so neither release run is OPEN.
 
 What failed or went unchecked
 -----------------------------
