@@ -150,42 +150,73 @@ signoff-cluster:
 
 # PHASES
 # Phases run one after another. In a phase, the streams (split by commas) run
-# side by side and the steps of a stream (joined by +) one after another. The
-# lane's sign-off run and its sustained power run each build a 10 GB simulator,
-# so no phase holds more than two such builds. Thread counts are fixed, so a
-# run repeats exactly.
+# side by side and the steps of a stream (joined by +) one after another. Thread
+# counts are fixed, so a run repeats exactly.
+#
+# No phase may use more than 85% of the machine's 48.3 GB. The lane's whole
+# run alone reaches 40.5 GB machine-wide at -j 8, so it has a phase to itself.
+# Both whole runs and both sustained power runs build 10 GB netlist simulators,
+# and no two of them share a phase. The lane's sustained run takes the phase
+# between the whole runs, beside the top's layout and the checks that need only
+# the layouts. Peaks assumed for this layout, machine-wide:
+#   signoff-cluster    40 GB at -j 10, as the lane's run
+#   phase 3            30 GB, the sustained run's 12 GB with the clock tree
+#                      check's four sessions of 4 GB and 2 GB idle
 SIGNOFF_LANE_JOBS ?= 8
 SIGNOFF_CLUSTER_JOBS ?= 10
 SIGNOFF_PHASES := \
-  lane-layout,synth-cluster \
-  signoff-lane,cluster-layout+ir-sustained-lane \
-  signoff-cluster,check-slvt+check-floorplan-lane+check-floorplan-cluster+check-clock-tree+check-flat-timing+check-grid-drc \
-  check-ir-maps+check-ir-top,check-scan-lane+check-scan-cluster+check-reset-x+check-virus-replay
+  lane-layout,synth-cluster+check-reset-x+check-virus-replay \
+  signoff-lane \
+  ir-sustained-lane,cluster-layout+check-slvt+check-floorplan-lane+check-floorplan-cluster+check-clock-tree+check-flat-timing+check-scan-lane+check-scan-cluster+check-grid-drc \
+  signoff-cluster \
+  check-ir-maps,check-ir-top
 comma := ,
 SIGNOFF_STEPS := $(subst +, ,$(subst $(comma), ,$(SIGNOFF_PHASES)))
 
-signoff_stream = for step in $$(echo $(1) | tr + ' '); do \
+# Each step runs in its own session under the step runner, which writes the
+# step's log and memory record and ends what the step leaves running. A stream
+# passes SIGTERM on to its runner, so an interrupted make signoff ends every
+# running step's session.
+SIGNOFF_STEP := python3 flow/signoff_step.py
+
+signoff_stream = trap 'kill $$runner 2>/dev/null; wait $$runner; exit 1' TERM; \
+  for step in $$(echo $(1) | tr + ' '); do \
     case $$step in \
       signoff-lane) jobs=$(SIGNOFF_LANE_JOBS) ;; \
       signoff-cluster) jobs=$(SIGNOFF_CLUSTER_JOBS) ;; \
       *) jobs=$(SIGNOFF_JOBS) ;; \
     esac; \
     start=$$(date +%s); \
-    if $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=$$jobs > $(SIGNOFF_LOGS)/$$step.log 2>&1; then result=PASS; \
-    else result=FAIL; fi; \
+    $(SIGNOFF_STEP) step --log $(SIGNOFF_LOGS)/$$step.log --mem $(SIGNOFF_LOGS)/$$step.mem -- \
+      $(MAKE) --no-print-directory $$step SIGNOFF_JOBS=$$jobs & runner=$$!; \
+    if wait $$runner; then result=PASS; else result=FAIL; fi; \
+    runner=; \
     printf '%-24s %s %5d s  %s\n' $$step $$result $$(( $$(date +%s) - start )) \
       "$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/$$step.log | tail -1)" | tee $(SIGNOFF_LOGS)/$$step.result; \
   done
 
+# A sampler of its own takes each phase's machine peak, since the peaks of the
+# steps miss the gaps between them.
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
-	@rm -f $(SIGNOFF_LOGS)/*.result
-	@for phase in $(SIGNOFF_PHASES); do \
+	@rm -f $(SIGNOFF_LOGS)/*.result $(SIGNOFF_LOGS)/*.mem
+	@trap 'kill $$sampler $$streams 2>/dev/null; wait; exit 1' INT TERM; \
+	number=0; \
+	sampler=; \
+	streams=; \
+	for phase in $(SIGNOFF_PHASES); do \
+	  number=$$((number + 1)); \
+	  $(SIGNOFF_STEP) phase --mem $(SIGNOFF_LOGS)/phase_$$number.mem & sampler=$$!; \
 	  for stream in $$(echo $$phase | tr , ' '); do \
-	    ( $(call signoff_stream,$$stream) ) & \
+	    ( $(call signoff_stream,$$stream) ) & streams="$$streams $$!"; \
 	  done; \
-	  wait; \
+	  for stream in $$streams; do wait $$stream || true; done; \
+	  kill $$sampler 2>/dev/null || true; \
+	  wait $$sampler || true; \
+	  sampler=; \
+	  streams=; \
 	done
+	@$(SIGNOFF_STEP) table --logs $(SIGNOFF_LOGS) $(SIGNOFF_PHASES) || echo "memory table: FAIL"
 	@failed=0; \
 	  for step in $(SIGNOFF_STEPS); do \
 	    test "$$(awk '{print $$2}' $(SIGNOFF_LOGS)/$$step.result 2>/dev/null)" = PASS || failed=$$((failed + 1)); \
