@@ -8,10 +8,11 @@ BENCH_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sy
   designs/stc_cluster.json)
 VIRUS_PLUSARGS := +test=virus +period_ns=$(BENCH_PERIOD_NS)
 BENCH_FILES := checks/sequential_cells.sv $(CHECK_MODELS) $(CLUSTER_RTL) tb/stc_tb.sv
+BENCH_INCLUDES := tb/stc_tb_common.svh
 
-$(VIRUS_STIMULUS): $(call checks_hashes,$(BENCH_FILES) designs/stc_cluster.json)
+$(VIRUS_STIMULUS): $(call checks_hashes,$(BENCH_FILES) $(BENCH_INCLUDES) designs/stc_cluster.json)
 	@mkdir -p $(@D)
-	$(call simulate_rtl,stc_tb,$(BENCH_FILES),$(VIRUS_PLUSARGS) +stimulus_out) > $(STIMULUS)/virus.log 2>&1
+	$(call simulate_rtl,stc_tb,+incdir+tb $(BENCH_FILES),$(VIRUS_PLUSARGS) +stimulus_out) > $(STIMULUS)/virus.log 2>&1
 	grep -E '^(INFO (test|result)|BENCH)' $(STIMULUS)/virus.log
 	grep -qx 'BENCH PASS' $(STIMULUS)/virus.log
 	sed -n 's/^STIMULUS //p' $(STIMULUS)/virus.log > $@
@@ -30,7 +31,7 @@ replay_summary = grep -E '^INFO (test|result digest)' $(1)
 
 check-virus-replay: $(VIRUS_STIMULUS)
 	status=0; \
-	  $(call simulate_rtl,stc_tb,$(BENCH_FILES),$(VIRUS_PLUSARGS) +stimulus_in=$(VIRUS_REPLAY_INPUT)) \
+	  $(call simulate_rtl,stc_tb,+incdir+tb $(BENCH_FILES),$(VIRUS_PLUSARGS) +stimulus_in=$(VIRUS_REPLAY_INPUT)) \
 	    > $(VIRUS_REPLAY_LOG) 2>&1 || status=$$?; \
 	  grep -E '^(BENCH|INFO (test|result|stimulus))' $(VIRUS_REPLAY_LOG) | head -30; \
 	  if [ $$status -ne 0 ] || ! grep -qx 'BENCH PASS' $(VIRUS_REPLAY_LOG); then \

@@ -43,7 +43,9 @@
       "rtl/stc_cluster.sv",
       "tb/stc_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -252,7 +252,9 @@ lanes, so the top cannot see what a lane's drain port does in its first reset
 cycles. The ``lastword`` run resets the lane at each offset from sixteen words
 before the end of a drain until after its last word, and holds ``drn_valid``,
 ``drn_last`` and ``spn_credit`` low while the lane is in reset. The lane's
-sign-off configuration runs it as an extra bench.
+sign-off configuration runs it as an extra bench. Both benches take their
+clock, random draws, payload packing, reference sums and verdict from one
+include, ``tb/stc_tb_common.svh``.
 
 The floorplan check script is ``flow/check_floorplan.tcl``, which holds both
 levels to the floorplan and scan rules. The placed lane is also checked by

@@ -5,7 +5,6 @@ module stc_lane_tb;
   import stc_pkg::*;
 
   localparam int TILE_WORDS = ROWS * COLS / 2;
-  localparam int POWER_UP_CYCLES = 20;
   localparam int RESET_CYCLES = READY_DELAY;
   localparam int START_DELAY = READY_DELAY;   // cycles after release before the first beat
   localparam int TRIGGER_WORD = TILE_WORDS - 16;
@@ -13,7 +12,6 @@ module stc_lane_tb;
   localparam int ZERO_PERCENT = 70;
   localparam int CYCLE_LIMIT = 100000;
   localparam int PROGRESS_LIMIT = 5000;
-  localparam int MESSAGE_LIMIT = 20;
 
   // DESIGN PORTS
   logic                   clk;
@@ -48,29 +46,9 @@ module stc_lane_tb;
     .scan_out(scan_out)
   );
 
-  // CLOCK
-  real period_ns;
-  real high_ns;
+  `include "stc_tb_common.svh"
 
-  initial begin
-    clk = 1'b0;
-    period_ns = 1.0;
-    void'($value$plusargs("period_ns=%f", period_ns));
-    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
-    forever begin
-      #(period_ns - high_ns) clk = 1'b1;
-      #(high_ns) clk = 1'b0;
-    end
-  end
-
-  // TEST STATE
-  bit bench_ready = 1'b0;
-  string test_name;
-  int seed;
-  int errors;
-  int cycle;
-  longint unsigned rng_state;
-
+  // BENCH STATE
   // reset
   int reset_request;
   logic [2:0] sampled_rst_n;               // rst_n at the last three edges, newest in bit 0
@@ -90,41 +68,7 @@ module stc_lane_tb;
   bit tile_done;
   int idle_cycles;
 
-  // tile data
-  byte act_values [ROWS][CHUNK_K];
-  byte wgt_values [COLS][CHUNK_K];
-
-  // RANDOM NUMBERS
-  function automatic int unsigned random_word();
-    rng_state = rng_state ^ (rng_state << 13);
-    rng_state = rng_state ^ (rng_state >> 7);
-    rng_state = rng_state ^ (rng_state << 17);
-    return rng_state[63:32];
-  endfunction
-
-  function automatic byte sparse_value();
-    int value;
-    if (int'(random_word() % 100) < ZERO_PERCENT)
-      return 8'sd0;
-    value = int'(random_word() % 255) - 128;
-    if (value >= 0)
-      value++;
-    return byte'(value);
-  endfunction
-
-  // FAILURES
-  function automatic void fail(string message);
-    errors++;
-    if (errors <= MESSAGE_LIMIT)
-      $display("BENCH FAIL %s (cycle %0d)", message, cycle);
-  endfunction
-
   // BENCH CYCLE
-  // Pins are driven and sampled at the falling edge, as in the cluster bench.
-  always @(negedge clk)
-    if (bench_ready)
-      bench_cycle();
-
   function automatic void bench_cycle();
     cycle++;
     sampled_rst_n = {sampled_rst_n[1:0], rst_n};
@@ -233,10 +177,7 @@ module stc_lane_tb;
 
   // WATCHDOG
   function automatic void watch_progress();
-    if (cycle > CYCLE_LIMIT) begin
-      fail($sformatf("watchdog: run exceeded %0d cycles", CYCLE_LIMIT));
-      finish_run();
-    end
+    check_cycle_limit(CYCLE_LIMIT);
     if (drn_valid === 1'b1 || spn_valid || expect_words.size() == 0)
       idle_cycles = 0;
     else
@@ -255,68 +196,33 @@ module stc_lane_tb;
   endfunction
 
   function automatic void send_tile();
-    logic [255:0] beat;
-    logic [255:0] bitmaps;
-    logic [255:0] values [8];
-    int column;
-    int block;
-    int packed_bytes;
-    byte value;
-    int sum [2];
+    logic [8:0][255:0] beats;
 
     for (int row = 0; row < ROWS; row++)
       for (int k = 0; k < CHUNK_K; k++)
-        act_values[row][k] = sparse_value();
-    for (int column_index = 0; column_index < COLS; column_index++)
+        act_values[0][row][k] = sparse_value(ZERO_PERCENT);
+    for (int column = 0; column < COLS; column++)
       for (int k = 0; k < CHUNK_K; k++)
-        wgt_values[column_index][k] = sparse_value();
+        wgt_values[column][k] = sparse_value(ZERO_PERCENT);
 
     push_beat(KIND_CFG, 1'b1, 256'd0);
 
-    for (int line = 0; line < 2 * ROWS; line++) begin
-      for (int j = 0; j < 32; j++)
-        beat[8*j +: 8] = act_values[line / 2][32 * (line % 2) + j];
-      push_beat(KIND_ACT, line == 2 * ROWS - 1, beat);
-    end
+    for (int line = 0; line < 2 * ROWS; line++)
+      push_beat(KIND_ACT, line == 2 * ROWS - 1, activation_beat(0, line, 0));
 
     for (int group = 0; group < 8; group++) begin
-      bitmaps = '0;
-      for (int j = 0; j < 8; j++) begin
-        values[j] = '0;
-        column = (8 * group + j) / 2;
-        for (int slot = 0; slot < 4; slot++) begin
-          block = 4 * ((8 * group + j) % 2) + slot;
-          packed_bytes = 0;
-          for (int element = 0; element < 8; element++) begin
-            value = wgt_values[column][8 * block + element];
-            if (value != 0) begin
-              bitmaps[8 * (4 * j + slot) + element] = 1'b1;
-              values[j][64 * slot + 8 * packed_bytes +: 8] = value;
-              packed_bytes++;
-            end
-          end
-        end
-      end
-      push_beat(KIND_WMAP, 1'b0, bitmaps);
+      beats = weight_group(0, group, 1'b0);
+      push_beat(KIND_WMAP, 1'b0, beats[0]);
       for (int j = 0; j < 8; j++)
-        push_beat(KIND_WVAL, group == 7 && j == 7, values[j]);
+        push_beat(KIND_WVAL, group == 7 && j == 7, beats[j + 1]);
     end
 
-    for (int word = 0; word < TILE_WORDS; word++) begin
-      for (int half = 0; half < 2; half++) begin
-        sum[half] = 0;
-        for (int k = 0; k < CHUNK_K; k++)
-          sum[half] += int'(act_values[word / 16][k]) * int'(wgt_values[2 * (word % 16) + half][k]);
-      end
-      expect_words.push_back({sum[1], sum[0]});
-    end
+    for (int word = 0; word < TILE_WORDS; word++)
+      expect_words.push_back({dot_product(0, word / 16, 2 * (word % 16) + 1, 1),
+                              dot_product(0, word / 16, 2 * (word % 16), 1)});
     words_taken = 0;
     tile_done = 1'b0;
   endfunction
-
-  task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
-  endtask
 
   task automatic wait_running();
     do
@@ -366,16 +272,8 @@ module stc_lane_tb;
 
   // FINISH
   function automatic void finish_run();
-    if (errors > MESSAGE_LIMIT)
-      $display("INFO %0d failures not printed", errors - MESSAGE_LIMIT);
     $display("INFO test %s seed %0d cycles %0d", test_name, seed, cycle);
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %0d errors", errors);
-      $error("testbench failed");
-    end
-    $finish;
+    report_verdict();
   endfunction
 
   // MAIN
@@ -389,8 +287,7 @@ module stc_lane_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
-    errors = 0;
-    cycle = 0;
+    start_bench("lastword");
     reset_request = POWER_UP_CYCLES;
     sampled_rst_n = '1;
     lane_in_reset = 1'b1;
@@ -403,13 +300,6 @@ module stc_lane_tb;
     tile_done = 1'b0;
     idle_cycles = 0;
 
-    test_name = "lastword";
-    void'($value$plusargs("test=%s", test_name));
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hBF58_476D_1CE4_E5B9);
-    if (rng_state == 0)
-      rng_state = 64'd1;
     bench_ready = 1'b1;
 
     wait_cycles(POWER_UP_CYCLES + 1);

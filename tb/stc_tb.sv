@@ -4,16 +4,13 @@ module stc_tb;
 
   import stc_pkg::*;
 
-  localparam int K_MAX = CHUNK_K * KC_MAX;
   localparam int TILE_WORDS = ROWS * COLS;
   localparam int TILE_BEATS = TILE_WORDS / 8;
-  localparam int POWER_UP_CYCLES = 20;
   localparam int RESET_CYCLES = 16;
   localparam int UNJUDGED_EDGES = 2;       // power-up edges before outputs are judged
   localparam int QUIET_CYCLES = 300;
   localparam int PROGRESS_LIMIT = 12000;
   localparam int CYCLE_LIMIT = 60000;
-  localparam int MESSAGE_LIMIT = 20;
   localparam int TILE_PAIR_LIMIT = 35200;
   localparam int VIRUS_CYCLE_LIMIT = 20000;
   localparam int DENSE_MARGIN_PERMILLE = 1;
@@ -82,29 +79,9 @@ module stc_tb;
     .scan_out(scan_out)
   );
 
-  // CLOCK
-  real period_ns;
-  real high_ns;
+  `include "stc_tb_common.svh"
 
-  initial begin
-    clk = 1'b0;
-    period_ns = 1.0;
-    void'($value$plusargs("period_ns=%f", period_ns));
-    high_ns = $floor(period_ns * 500.0 + 0.5) / 1000.0;
-    forever begin
-      #(period_ns - high_ns) clk = 1'b1;
-      #(high_ns) clk = 1'b0;
-    end
-  end
-
-  // TEST STATE
-  bit bench_ready = 1'b0;                  // set once the state below is initialized
-  string test_name;
-  int seed;
-  int errors;
-  int cycle;
-  longint unsigned rng_state;
-
+  // BENCH STATE
   // operand driver
   logic [255:0] op_queue [$];
   bit op_bad_queue [$];                    // entry is a malformed header
@@ -168,68 +145,12 @@ module stc_tb;
   int lane_kc [LANES];
   int idle_cycles;
 
-  // tile data
-  byte act_values [LANES][ROWS][K_MAX];
-  byte wgt_values [COLS][K_MAX];
+  // tile options
   bit pad_garbage;
   bit vary_packets;
   bit garbage_headers;
 
-  // RANDOM NUMBERS
-  // A local xorshift generator keeps the stimulus identical in every simulator
-  // for a given +seed.
-  function automatic int unsigned random_word();
-    rng_state = rng_state ^ (rng_state << 13);
-    rng_state = rng_state ^ (rng_state >> 7);
-    rng_state = rng_state ^ (rng_state << 17);
-    return rng_state[63:32];
-  endfunction
-
-  function automatic int random_below(int limit);
-    return int'(random_word() % limit);
-  endfunction
-
-  function automatic bit chance(int percent);
-    return random_below(100) < percent;
-  endfunction
-
-  function automatic logic [255:0] random_beat();
-    logic [255:0] beat;
-    for (int i = 0; i < 8; i++)
-      beat[32*i +: 32] = random_word();
-    return beat;
-  endfunction
-
-  function automatic byte nonzero_value();
-    int value;
-    value = random_below(255) - 128;
-    if (value >= 0)
-      value++;
-    return byte'(value);
-  endfunction
-
-  function automatic byte sparse_value(int zero_percent);
-    if (chance(zero_percent))
-      return 8'sd0;
-    return nonzero_value();
-  endfunction
-
-  // FAILURES
-  function automatic void fail(string message);
-    errors++;
-    if (errors <= MESSAGE_LIMIT)
-      $display("BENCH FAIL %s (cycle %0d)", message, cycle);
-  endfunction
-
   // BENCH CYCLE
-  // Every pin is driven and sampled at the falling edge, half a cycle away from
-  // the edge that registers it, so RTL and netlist runs see the same order.
-  // A four-state run takes clk from x to 0 at time 0, which is not a falling
-  // edge of the clock and must not count as a bench cycle.
-  always @(negedge clk)
-    if (bench_ready && $realtime > 0)
-      bench_cycle();
-
   function automatic void bench_cycle();
     cycle++;
     sampled_rst_n = rst_n;
@@ -470,10 +391,7 @@ module stc_tb;
 
   // WATCHDOG
   function automatic void watch_progress();
-    if (cycle > CYCLE_LIMIT) begin
-      fail($sformatf("watchdog: run exceeded %0d cycles", CYCLE_LIMIT));
-      finish_run();
-    end
+    check_cycle_limit(CYCLE_LIMIT);
 
     if (op_taken || res_taken || res_hold_low || !outstanding())
       idle_cycles = 0;
@@ -592,7 +510,6 @@ module stc_tb;
     int named [$];
     int lane;
     int share;
-    logic [255:0] beat;
 
     for (int i = 0; i < LANES; i++)
       if (lanes[i])
@@ -602,49 +519,17 @@ module stc_tb;
     for (int i = 0; i < 32 * named.size(); i++) begin
       lane = named[i % named.size()];
       share = i / named.size();
-      for (int j = 0; j < 32; j++)
-        beat[8*j +: 8] = act_values[lane][share / 2][CHUNK_K * chunk + 32 * (share % 2) + j];
-      push_beat(beat, 1'b0);
+      push_beat(activation_beat(lane, share, chunk), 1'b0);
     end
   endfunction
 
   function automatic void send_weights(logic [7:0] lanes, int chunk);
-    logic [255:0] bitmaps;
-    logic [255:0] values [8];
-    int beat;
-    int slot;
-    int element;
-    int column;
-    int block;
-    int packed_bytes;
-    byte value;
-
+    logic [8:0][255:0] beats;
     push_header(PKT_WGT, lanes, 16'd8, 2'd0);
     for (int group = 0; group < 8; group++) begin
-      bitmaps = '0;
-      for (int j = 0; j < 8; j++)
-        values[j] = pad_garbage ? random_beat() : '0;
-
-      packed_bytes = 0;
-      for (int position = 0; position < 256; position++) begin
-        beat = position / 32;
-        slot = (position / 8) % 4;
-        element = position % 8;
-        column = (8 * group + beat) / 2;
-        block = 4 * ((8 * group + beat) % 2) + slot;
-        if (element == 0)
-          packed_bytes = 0;
-        value = wgt_values[column][CHUNK_K * chunk + 8 * block + element];
-        if (value != 0) begin
-          bitmaps[8 * (4 * beat + slot) + element] = 1'b1;
-          values[beat][64 * slot + 8 * packed_bytes +: 8] = value;
-          packed_bytes++;
-        end
-      end
-
-      push_beat(bitmaps, 1'b0);
-      for (int j = 0; j < 8; j++)
-        push_beat(values[j], 1'b0);
+      beats = weight_group(chunk, group, pad_garbage);
+      for (int j = 0; j < 9; j++)
+        push_beat(beats[j], 1'b0);
     end
   endfunction
 
@@ -690,7 +575,6 @@ module stc_tb;
     int lane;
     int row;
     int column;
-    int sum;
     longint pairs;
 
     stale = '0;
@@ -711,13 +595,8 @@ module stc_tb;
         continue;
       if (index % TILE_WORDS == 0)
         pairs = 0;
-      sum = 0;
-      for (int k = 0; k < CHUNK_K * kc; k++) begin
-        sum += int'(act_values[lane][row][k]) * int'(wgt_values[column][k]);
-        if (act_values[lane][row][k] != 0 && wgt_values[column][k] != 0)
-          pairs++;
-      end
-      expect_words[lane].push_back(sum);
+      pairs += matched_pairs(lane, row, column, kc);
+      expect_words[lane].push_back(dot_product(lane, row, column, kc));
       if (index % TILE_WORDS == TILE_WORDS - 1) begin
         expect_tile[lane].push_back(tile_serial);
         tile_pairs[lane].push_back(pairs);
@@ -946,10 +825,6 @@ module stc_tb;
   function automatic void configure(logic [7:0] lanes, int kc);
     tile(TILE_CONFIG, lanes, kc);
   endfunction
-
-  task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
-  endtask
 
   // Drops everything not yet taken, since reset loses all traffic in flight.
   // Tiles requested right after this call are offered on the port through the
@@ -1323,8 +1198,6 @@ module stc_tb;
 
   // FINISH
   function automatic void finish_run();
-    if (errors > MESSAGE_LIMIT)
-      $display("INFO %0d failures not printed", errors - MESSAGE_LIMIT);
     $display("INFO test %s seed %0d cycles %0d operand beats %0d result beats %0d",
              test_name, seed, cycle, op_beats_taken, res_beats_taken);
     $display("INFO result digest %016h", result_digest);
@@ -1333,13 +1206,7 @@ module stc_tb;
         fail($sformatf("stimulus goes on after cycle %0d", cycle));
       $display("INFO stimulus lines %0d", stimulus_lines);
     end
-    if (errors == 0) begin
-      $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL %0d errors", errors);
-      $error("testbench failed");
-    end
-    $finish;
+    report_verdict();
   endfunction
 
   // MAIN
@@ -1351,8 +1218,7 @@ module stc_tb;
     scan_en = 1'b0;
     scan_in = '0;
 
-    errors = 0;
-    cycle = 0;
+    start_bench("sustained");
     op_current_bad = 1'b0;
     op_taken = 1'b0;
     op_flush = 1'b0;
@@ -1386,13 +1252,6 @@ module stc_tb;
       lane_kc[lane] = KC_MAX;
     end
 
-    test_name = "sustained";
-    void'($value$plusargs("test=%s", test_name));
-    seed = 1;
-    void'($value$plusargs("seed=%d", seed));
-    rng_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hBF58_476D_1CE4_E5B9);
-    if (rng_state == 0)
-      rng_state = 64'd1;
     result_digest = 64'hCBF2_9CE4_8422_2325;
     stimulus_lines = 0;
     stimulus_file = 0;
