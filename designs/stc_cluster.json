@@ -55,7 +55,7 @@
       "+test=stall",
       "+test=short",
       "+test=zeros",
-      "+test=config",
+      "+test=config,cfgtile",
       "+test=malformed",
       "+test=extreme",
       "+test=gate",

@@ -246,15 +246,28 @@ The runs named above are runs of the testbench ``tb/stc_tb.sv``, chosen with
 the drain of its buffer while one group per lane holds the oldest weight
 column, so it tests R2 and C3 at the edges of the queue.
 
-The lane bench ``tb/stc_lane_tb.sv`` drives the lane's own ports and has one
-run, ``lastword``. The cluster's reset reaches the top three edges before the
-lanes, so the top cannot see what a lane's drain port does in its first reset
-cycles. The ``lastword`` run resets the lane at each offset from sixteen words
-before the end of a drain until after its last word, and holds ``drn_valid``,
-``drn_last`` and ``spn_credit`` low while the lane is in reset. The lane's
-sign-off configuration runs it as an extra bench. Both benches take their
-clock, random draws, payload packing, reference sums and verdict from one
-include, ``tb/stc_tb_common.svh``.
+The ``cfgtile`` run covers K5. Each case sends a K = 128 tile with a
+configuration between its two chunks and, in all but the first case, a
+second one before the next tile. Tiles at the new K follow with no
+configuration of their own and are checked against the bench's model of the
+configuration rules. The cases change K from 128 to 64 and 256, hold the
+results back, leave the port idle before the next tile and name only half of
+the lanes in the second configuration. A case that does not finish within
+its cycle limit ends the run with an error that names the tile and beat
+waited for. The sign-off bench allows twelve runs at most, so its ``config``
+entry runs both (``+test=config,cfgtile``).
+
+The lane bench ``tb/stc_lane_tb.sv`` drives the lane's own ports and has two
+runs, ``lastword`` and ``cfgtile``. The cluster's reset reaches the top three
+edges before the lanes, so the top cannot see what a lane's drain port does in
+its first reset cycles. The ``lastword`` run resets the lane at each offset
+from sixteen words before the end of a drain until after its last word, and
+holds ``drn_valid``, ``drn_last`` and ``spn_credit`` low while the lane is in
+reset. The lane's sign-off configuration runs it as an extra bench. The
+lane's ``cfgtile`` run repeats the K5 cases on the spine and drain ports, with
+drain credits held back in one case. Both benches take their clock, random
+draws, payload packing, reference sums, configuration model and verdict from
+one include, ``tb/stc_tb_common.svh``.
 
 The floorplan check script is ``flow/check_floorplan.tcl``, which holds both
 levels to the floorplan and scan rules. The placed lane is also checked by

@@ -12,6 +12,9 @@ module stc_lane_tb;
   localparam int ZERO_PERCENT = 70;
   localparam int CYCLE_LIMIT = 100000;
   localparam int PROGRESS_LIMIT = 5000;
+  localparam int CONFIG_CASE_LIMIT = 10000;   // cycles, over twice the longest case
+  localparam int HOLD_PERIOD = 1000;          // cycles of a drain hold pattern
+  localparam int HOLD_LOW = 400;              // cycles of each period with no drain credit returned
 
   // DESIGN PORTS
   logic                   clk;
@@ -65,8 +68,10 @@ module stc_lane_tb;
   int words_taken;
   int credits_owed;
   int lane_credits;
+  bit drain_hold;                          // credits are kept back while set
   bit tile_done;
   int idle_cycles;
+  bit bounded_wait;                        // a wait with its own limit stands in for the watchdog
 
   // BENCH CYCLE
   function automatic void bench_cycle();
@@ -118,12 +123,13 @@ module stc_lane_tb;
     drn_credit = 1'b0;
     if (!judged || lane_in_reset || !rst_n || !sampled_rst_n[0] || !sampled_rst_n[1]) begin
       expect_words.delete();
+      words_taken = 0;
       credits_owed = 0;
       lane_credits = DRN_CREDITS;
       return;
     end
 
-    if (credits_owed > 0) begin
+    if (credits_owed > 0 && !drain_hold) begin
       drn_credit = 1'b1;
       credits_owed--;
       lane_credits++;
@@ -142,10 +148,10 @@ module stc_lane_tb;
     if (drn_data !== expect_words[0])
       fail($sformatf("drain word %0d: got %h, expected %h", words_taken, drn_data, expect_words[0]));
     void'(expect_words.pop_front());
-    if (drn_last !== (words_taken == TILE_WORDS - 1))
+    if (drn_last !== (words_taken % TILE_WORDS == TILE_WORDS - 1))
       fail($sformatf("drain word %0d: drn_last is %b", words_taken, drn_last));
     words_taken++;
-    if (words_taken == TILE_WORDS)
+    if (words_taken % TILE_WORDS == 0)
       tile_done = 1'b1;
   endfunction
 
@@ -178,7 +184,7 @@ module stc_lane_tb;
   // WATCHDOG
   function automatic void watch_progress();
     check_cycle_limit(CYCLE_LIMIT);
-    if (drn_valid === 1'b1 || spn_valid || expect_words.size() == 0)
+    if (drn_valid === 1'b1 || spn_valid || bounded_wait || expect_words.size() == 0)
       idle_cycles = 0;
     else
       idle_cycles++;
@@ -188,41 +194,94 @@ module stc_lane_tb;
     end
   endfunction
 
-  // TILE
-  // One chunk at K = 64: a configuration beat, the activation rows and eight
-  // weight groups, in the lane's spine format.
+  // TILES
+  // A tile in the lane's spine format: a configuration beat unless keep_config
+  // is set, then per chunk the activation rows and eight weight groups. With
+  // inner_kc set, a second configuration follows the first chunk.
   function automatic void push_beat(logic [1:0] kind, logic last, logic [255:0] data);
     beat_queue.push_back({kind, last, data});
   endfunction
 
-  function automatic void send_tile();
+  function automatic void send_config(int kc);
+    push_beat(KIND_CFG, 1'b1, 256'(kc - 1));
+    take_configuration(0, kc);
+  endfunction
+
+  function automatic void send_chunk(int chunk);
     logic [8:0][255:0] beats;
 
-    for (int row = 0; row < ROWS; row++)
-      for (int k = 0; k < CHUNK_K; k++)
-        act_values[0][row][k] = sparse_value(ZERO_PERCENT);
-    for (int column = 0; column < COLS; column++)
-      for (int k = 0; k < CHUNK_K; k++)
-        wgt_values[column][k] = sparse_value(ZERO_PERCENT);
-
-    push_beat(KIND_CFG, 1'b1, 256'd0);
-
     for (int line = 0; line < 2 * ROWS; line++)
-      push_beat(KIND_ACT, line == 2 * ROWS - 1, activation_beat(0, line, 0));
+      push_beat(KIND_ACT, line == 2 * ROWS - 1, activation_beat(0, line, chunk));
 
     for (int group = 0; group < 8; group++) begin
-      beats = weight_group(0, group, 1'b0);
+      beats = weight_group(chunk, group, 1'b0);
       push_beat(KIND_WMAP, 1'b0, beats[0]);
       for (int j = 0; j < 8; j++)
         push_beat(KIND_WVAL, group == 7 && j == 7, beats[j + 1]);
     end
+  endfunction
+
+  function automatic void send_tile(int kc, int inner_kc = 0, bit keep_config = 1'b0);
+    int tile_kc;
+
+    for (int row = 0; row < ROWS; row++)
+      for (int k = 0; k < CHUNK_K * kc; k++)
+        act_values[0][row][k] = sparse_value(ZERO_PERCENT);
+    for (int column = 0; column < COLS; column++)
+      for (int k = 0; k < CHUNK_K * kc; k++)
+        wgt_values[column][k] = sparse_value(ZERO_PERCENT);
+
+    if (!keep_config)
+      send_config(kc);
+    for (int chunk = 0; chunk < kc; chunk++) begin
+      tile_kc = start_chunk(0);
+      if (chunk == 0 && tile_kc != kc)
+        fail($sformatf("by the configuration rules the tile has K = %0d, the run expects K = %0d",
+                       CHUNK_K * tile_kc, CHUNK_K * kc));
+      send_chunk(chunk);
+      if (chunk == 0 && inner_kc != 0)
+        send_config(inner_kc);
+    end
 
     for (int word = 0; word < TILE_WORDS; word++)
-      expect_words.push_back({dot_product(0, word / 16, 2 * (word % 16) + 1, 1),
-                              dot_product(0, word / 16, 2 * (word % 16), 1)});
-    words_taken = 0;
+      expect_words.push_back({dot_product(0, word / 16, 2 * (word % 16) + 1, kc),
+                              dot_product(0, word / 16, 2 * (word % 16), kc)});
     tile_done = 1'b0;
   endfunction
+
+  // Waits for every beat to go out, or with sent_only clear for every drain
+  // word too, and gives up after limit cycles. With hold_drain set, credits
+  // are kept back for HOLD_LOW cycles of every HOLD_PERIOD while it waits.
+  task automatic wait_within(string step, int limit, bit sent_only, bit hold_drain);
+    int start;
+    int held;
+    start = cycle;
+    held = 0;
+    bounded_wait = 1'b1;
+    while (beat_queue.size() > 0 || (!sent_only && expect_words.size() > 0)) begin
+      if (cycle - start >= limit) begin
+        if (sent_only || expect_words.size() == 0)
+          give_up($sformatf("%s: %0d cycles without the lane taking every spine beat, %0d beats left",
+                            step, limit, beat_queue.size()));
+        else
+          give_up($sformatf("%s: %0d cycles without drain word %0d of tile %0d, %0d words and %0d spine beats left",
+                            step, limit, words_taken % TILE_WORDS, words_taken / TILE_WORDS,
+                            expect_words.size(), beat_queue.size()));
+      end
+      if (hold_drain)
+        drain_hold = (cycle - start) % HOLD_PERIOD < HOLD_LOW;
+      @(posedge clk);
+      if (drain_hold && lane_credits == 0)
+        held++;
+    end
+    drain_hold = 1'b0;
+    bounded_wait = 1'b0;
+    if (hold_drain) begin
+      $display("INFO %s: the lane had no drain credit in %0d cycles", step, held);
+      if (held == 0)
+        fail($sformatf("%s: the drain never ran out of credits while they were held", step));
+    end
+  endtask
 
   task automatic wait_running();
     do
@@ -232,6 +291,7 @@ module stc_lane_tb;
 
   task automatic reset_lane();
     reset_request = RESET_CYCLES;
+    clear_configuration();
     wait_running();
   endtask
 
@@ -248,7 +308,7 @@ module stc_lane_tb;
     whole = 0;
     wait_running();
     for (int phase = 0; phase < PHASES; phase++) begin
-      send_tile();
+      send_tile(1);
       while (words_taken < TRIGGER_WORD)
         @(posedge clk);
       wait_cycles(phase);
@@ -262,7 +322,7 @@ module stc_lane_tb;
     if (cut == 0 || whole == 0)
       fail("the resets did not straddle the last drain word");
 
-    send_tile();
+    send_tile(1);
     while (!tile_done)
       @(posedge clk);
     wait_cycles(20);
@@ -270,10 +330,51 @@ module stc_lane_tb;
       fail("drain word after the tile ended");
   endtask
 
+  // Each case sends a K = 128 tile with a configuration after its first chunk
+  // and, unless closing_kc is 0, a second one after its last chunk. Two tiles
+  // follow with no configuration of their own. The K = 128 tile keeps its K,
+  // and the later tiles run at the last configuration that the lane took.
+  task automatic config_case(string name, int inner_kc, int closing_kc, int pause_cycles, bit hold_drain);
+    string step;
+    int start;
+    int later_kc;
+    step = $sformatf("cfgtile, %s", name);
+    start = cycle;
+    later_kc = (closing_kc != 0) ? closing_kc : inner_kc;
+
+    send_tile(2, inner_kc);
+    if (closing_kc != 0)
+      send_config(closing_kc);
+    if (pause_cycles > 0) begin
+      wait_within(step, CONFIG_CASE_LIMIT, 1'b1, 1'b0);
+      wait_cycles(pause_cycles);
+    end
+
+    for (int i = 0; i < 2; i++)
+      send_tile(later_kc, 0, 1'b1);
+    wait_within(step, CONFIG_CASE_LIMIT, 1'b0, hold_drain);
+    $display("INFO %s took %0d cycles", step, cycle - start);
+    wait_cycles(20);
+    if (drn_valid === 1'b1)
+      fail($sformatf("%s: drain word after the last tile ended", step));
+  endtask
+
+  // The first case is a single configuration inside a tile. In the others a
+  // second configuration follows before the next tile, once as the last beat
+  // before that tile's first beat, once with the drain held back and once
+  // with the spine idle before the next tile.
+  task automatic run_cfgtile();
+    wait_running();
+    config_case("K = 64 inside", 1, 0, 0, 1'b0);
+    config_case("K = 64 inside, K = 256 after", 1, 4, 0, 1'b0);
+    config_case("K = 256 inside, K = 64 after, drain held", 4, 1, 0, 1'b1);
+    config_case("K = 192 inside, K = 128 after, spine idle", 3, 2, 500, 1'b0);
+  endtask
+
   // FINISH
-  function automatic void finish_run();
+  function automatic void finish_run(string reason = "testbench failed");
     $display("INFO test %s seed %0d cycles %0d", test_name, seed, cycle);
-    report_verdict();
+    report_verdict(reason);
   endfunction
 
   // MAIN
@@ -297,8 +398,11 @@ module stc_lane_tb;
     words_taken = 0;
     credits_owed = 0;
     lane_credits = DRN_CREDITS;
+    drain_hold = 1'b0;
     tile_done = 1'b0;
     idle_cycles = 0;
+    bounded_wait = 1'b0;
+    clear_configuration();
 
     bench_ready = 1'b1;
 
@@ -306,6 +410,7 @@ module stc_lane_tb;
 
     case (test_name)
       "lastword": run_lastword();
+      "cfgtile": run_cfgtile();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -17,6 +17,10 @@ module stc_tb;
   localparam int CHUNK_LANE_BEATS = 32 + 72;  // one lane's activation and weight beats a chunk
   localparam int NEAR_CREDIT_LOOP = 7;        // cycles, lanes 0, 1, 4 and 5
   localparam int SPILL_BLOCK = 5;
+  localparam int CONFIG_ZERO_PERCENT = 70;
+  localparam int CONFIG_CASE_LIMIT = 15000;   // cycles, over twice the longest case
+  localparam int HOLD_PERIOD = 1000;          // cycles of a result hold pattern
+  localparam int HOLD_LOW = 400;              // cycles of each period with res_ready low
   localparam byte MIN_VALUE = -128;
   localparam byte MAX_VALUE = 127;
 
@@ -44,6 +48,8 @@ module stc_tb;
     logic [6:0] wgt_zero;                  // percent
     logic [6:0] bad_headers;               // percent of headers preceded by a malformed one
     logic [1:0] group;                     // lone group of lane 0, others follow by lane index
+    logic [2:0] inner_kc;                  // configuration sent after the first chunk, 0 for none
+    logic keep_config;                     // send no configuration, the tile runs at the lanes' own K
   } tile_request_t;
 
   // DESIGN PORTS
@@ -142,8 +148,8 @@ module stc_tb;
   int tile_last_cycle [LANES][$];
   longint tile_pairs [LANES][$];           // matched positions of every tile sent
   int tile_serial;
-  int lane_kc [LANES];
   int idle_cycles;
+  bit bounded_wait;                        // a wait with its own limit stands in for the watchdog
 
   // tile options
   bit pad_garbage;
@@ -393,7 +399,7 @@ module stc_tb;
   function automatic void watch_progress();
     check_cycle_limit(CYCLE_LIMIT);
 
-    if (op_taken || res_taken || res_hold_low || !outstanding())
+    if (op_taken || res_taken || res_hold_low || bounded_wait || !outstanding())
       idle_cycles = 0;
     else
       idle_cycles++;
@@ -403,8 +409,12 @@ module stc_tb;
     end
   endfunction
 
+  function automatic bit sending();
+    return tile_requests.size() > 0 || op_queue.size() > 0 || op_valid;
+  endfunction
+
   function automatic bit outstanding();
-    if (tile_requests.size() > 0 || op_queue.size() > 0 || op_valid)
+    if (sending())
       return 1'b1;
     for (int lane = 0; lane < LANES; lane++)
       if (expect_words[lane].size() > 0)
@@ -503,7 +513,7 @@ module stc_tb;
     push_header(PKT_CFG, lanes, 16'd0, 2'(kc - 1));
     for (int lane = 0; lane < LANES; lane++)
       if (lanes[lane])
-        lane_kc[lane] = kc;
+        take_configuration(lane, kc);
   endfunction
 
   function automatic void send_activations(logic [7:0] lanes, int chunk);
@@ -570,22 +580,36 @@ module stc_tb;
     end
   endfunction
 
-  function automatic void send_tile(logic [7:0] lanes, int kc);
+  // Lanes whose next tile would run at another K get a configuration first,
+  // unless the tile must run at the K that the configuration rules give.
+  function automatic void send_tile(logic [7:0] lanes, int kc, int inner_kc, bit keep_config);
     logic [7:0] stale;
     int lane;
     int row;
     int column;
+    int tile_kc;
     longint pairs;
 
     stale = '0;
     for (int i = 0; i < LANES; i++)
-      if (lanes[i] && lane_kc[i] != kc)
+      if (lanes[i] && next_tile_kc(i) != kc)
         stale[i] = 1'b1;
-    if (stale != 0)
+    if (stale != 0 && !keep_config)
       send_config(stale, kc);
 
-    for (int chunk = 0; chunk < kc; chunk++)
+    for (int chunk = 0; chunk < kc; chunk++) begin
+      for (int i = 0; i < LANES; i++) begin
+        if (!lanes[i])
+          continue;
+        tile_kc = start_chunk(i);
+        if (chunk == 0 && tile_kc != kc)
+          fail($sformatf("tile %0d lane %0d: by the configuration rules the tile has K = %0d, the run expects K = %0d",
+                         tile_serial, i, CHUNK_K * tile_kc, CHUNK_K * kc));
+      end
       send_chunk(lanes, chunk);
+      if (chunk == 0 && inner_kc != 0)
+        send_config(lanes, inner_kc);
+    end
 
     for (int index = 0; index < LANES * TILE_WORDS; index++) begin
       lane = index / TILE_WORDS;
@@ -803,14 +827,14 @@ module stc_tb;
       default: ;
     endcase
 
-    send_tile(request.lanes, int'(request.kc));
+    send_tile(request.lanes, int'(request.kc), int'(request.inner_kc), request.keep_config);
     bad_header_percent = 0;
   endfunction
 
   // SEQUENCING
   function automatic void tile(tile_kind_t kind, logic [7:0] lanes, int kc,
                                int act_zero = 50, int wgt_zero = 50, int bad_headers = 0,
-                               int group = 0);
+                               int group = 0, int inner_kc = 0, bit keep_config = 1'b0);
     tile_request_t request;
     request.kind = kind;
     request.lanes = lanes;
@@ -819,6 +843,8 @@ module stc_tb;
     request.wgt_zero = 7'(wgt_zero);
     request.bad_headers = 7'(bad_headers);
     request.group = 2'(group);
+    request.inner_kc = 3'(inner_kc);
+    request.keep_config = keep_config;
     tile_requests.push_back(request);
   endfunction
 
@@ -838,8 +864,8 @@ module stc_tb;
       expect_words[lane].delete();
       expect_tile[lane].delete();
       beat_in_tile[lane] = 0;
-      lane_kc[lane] = KC_MAX;
     end
+    clear_configuration();
     reset_request = hold_cycles;
   endfunction
 
@@ -860,8 +886,46 @@ module stc_tb;
   endtask
 
   task automatic wait_sent();
-    while (tile_requests.size() > 0 || op_queue.size() > 0 || op_valid)
+    while (sending())
       @(posedge clk);
+  endtask
+
+  // Waits for every beat to be taken, or with sent_only clear for every result
+  // too, and gives up after limit cycles. With hold_results set, res_ready is
+  // held low for HOLD_LOW cycles of every HOLD_PERIOD while it waits.
+  task automatic wait_within(string step, int limit, bit sent_only, bit hold_results);
+    int start;
+    int lane;
+    int held;
+    start = cycle;
+    held = 0;
+    bounded_wait = 1'b1;
+    while (sent_only ? sending() : outstanding()) begin
+      if (cycle - start >= limit) begin
+        lane = 0;
+        while (lane < LANES - 1 && expect_words[lane].size() == 0)
+          lane++;
+        if (sent_only || expect_words[lane].size() == 0)
+          give_up($sformatf("%s: %0d cycles without the operand port taking every beat, %0d beats left",
+                            step, limit, op_queue.size() + op_valid));
+        else
+          give_up($sformatf("%s: %0d cycles without lane %0d returning tile %0d (beat %0d of %0d taken), %0d operand beats left",
+                            step, limit, lane, expect_tile[lane][0], beat_in_tile[lane], TILE_BEATS,
+                            op_queue.size() + op_valid));
+      end
+      if (hold_results)
+        res_hold_low = (cycle - start) % HOLD_PERIOD < HOLD_LOW;
+      @(posedge clk);
+      if (res_hold_low && res_stalled)
+        held++;
+    end
+    res_hold_low = 1'b0;
+    bounded_wait = 1'b0;
+    if (hold_results) begin
+      $display("INFO %s: a result beat was held back in %0d cycles", step, held);
+      if (held == 0)
+        fail($sformatf("%s: res_ready was never low with a result beat offered", step));
+    end
   endtask
 
   // Waits until a result is held at the port and the operand port has refused
@@ -1196,8 +1260,54 @@ module stc_tb;
     wait_done("extreme");
   endtask
 
+  // Each case sends a K = 128 tile with a configuration after its first chunk
+  // and, on the closing lanes, a second one after its last chunk. Two tiles
+  // per lane follow with no configuration of their own. The K = 128 tile keeps
+  // its K, and the later tiles run at the last configuration each lane took.
+  task automatic config_case(string name, int inner_kc, logic [7:0] closing_lanes, int closing_kc,
+                             int pause_cycles, bit hold_results);
+    string step;
+    int start;
+    step = $sformatf("cfgtile, %s", name);
+    start = cycle;
+
+    tile(TILE_RANDOM, 8'hFF, 2, CONFIG_ZERO_PERCENT, CONFIG_ZERO_PERCENT, .inner_kc(inner_kc));
+    if (closing_lanes != 0)
+      configure(closing_lanes, closing_kc);
+    if (pause_cycles > 0) begin
+      wait_within(step, CONFIG_CASE_LIMIT, 1'b1, 1'b0);
+      wait_cycles(pause_cycles);
+    end
+
+    for (int i = 0; i < 2; i++) begin
+      if (closing_lanes != 0)
+        tile(TILE_RANDOM, closing_lanes, closing_kc, CONFIG_ZERO_PERCENT, CONFIG_ZERO_PERCENT, .keep_config(1'b1));
+      if (closing_lanes != 8'hFF)
+        tile(TILE_RANDOM, ~closing_lanes, inner_kc, CONFIG_ZERO_PERCENT, CONFIG_ZERO_PERCENT, .keep_config(1'b1));
+    end
+    wait_within(step, CONFIG_CASE_LIMIT, 1'b0, hold_results);
+    $display("INFO %s took %0d cycles", step, cycle - start);
+    wait_done(step);
+  endtask
+
+  // The first case is a single configuration inside a tile. In the others a
+  // second configuration follows before the next tile, once as the last beat
+  // before that tile's first header, once with results held back and once
+  // with the operand port idle before the next tile.
+  task automatic run_cfgtile();
+    op_gap_percent = 10;
+    res_ready_percent = 90;
+    vary_packets = 1'b1;
+
+    config_case("K = 64 inside", 1, 8'h00, 0, 0, 1'b0);
+    config_case("K = 64 inside, K = 256 after", 1, 8'hFF, 4, 0, 1'b0);
+    config_case("K = 256 inside, K = 64 after, results held", 4, 8'hFF, 1, 0, 1'b1);
+    config_case("K = 192 inside, K = 128 after, port idle", 3, 8'hFF, 2, 500, 1'b0);
+    config_case("K = 64 inside, K = 256 after on lanes 0 to 3", 1, 8'h0F, 4, 0, 1'b0);
+  endtask
+
   // FINISH
-  function automatic void finish_run();
+  function automatic void finish_run(string reason = "testbench failed");
     $display("INFO test %s seed %0d cycles %0d operand beats %0d result beats %0d",
              test_name, seed, cycle, op_beats_taken, res_beats_taken);
     $display("INFO result digest %016h", result_digest);
@@ -1206,11 +1316,15 @@ module stc_tb;
         fail($sformatf("stimulus goes on after cycle %0d", cycle));
       $display("INFO stimulus lines %0d", stimulus_lines);
     end
-    report_verdict();
+    report_verdict(reason);
   endfunction
 
   // MAIN
   initial begin
+    string remaining;
+    string name;
+    int comma;
+
     rst_n = 1'b0;
     op_valid = 1'b0;
     op_data = '0;
@@ -1243,14 +1357,15 @@ module stc_tb;
     release_seen = 1'b0;
     tile_serial = 0;
     idle_cycles = 0;
+    bounded_wait = 1'b0;
     pad_garbage = 1'b0;
     vary_packets = 1'b0;
     garbage_headers = 1'b0;
     for (int lane = 0; lane < LANES; lane++) begin
       beat_in_tile[lane] = 0;
       tiles_received[lane] = 0;
-      lane_kc[lane] = KC_MAX;
     end
+    clear_configuration();
 
     result_digest = 64'hCBF2_9CE4_8422_2325;
     stimulus_lines = 0;
@@ -1271,21 +1386,32 @@ module stc_tb;
 
     wait_cycles(POWER_UP_CYCLES + 1);
 
-    case (test_name)
-      "sustained": run_sustained();
-      "virus": run_virus();
-      "reset": run_reset();
-      "stall": run_stall();
-      "short": run_short();
-      "zeros": run_zeros();
-      "config": run_config();
-      "malformed": run_malformed();
-      "extreme": run_extreme();
-      "gate": run_gate();
-      "midreset": run_midreset();
-      "fill": run_fill();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A list of tests separated by commas runs them in turn, because the
+    // sign-off bench takes at most twelve runs.
+    remaining = test_name;
+    do begin
+      comma = 0;
+      while (comma < remaining.len() && remaining[comma] != ",")
+        comma++;
+      name = remaining.substr(0, comma - 1);
+      remaining = remaining.substr(comma + 1, remaining.len() - 1);
+      case (name)
+        "sustained": run_sustained();
+        "virus": run_virus();
+        "reset": run_reset();
+        "stall": run_stall();
+        "short": run_short();
+        "zeros": run_zeros();
+        "config": run_config();
+        "cfgtile": run_cfgtile();
+        "malformed": run_malformed();
+        "extreme": run_extreme();
+        "gate": run_gate();
+        "midreset": run_midreset();
+        "fill": run_fill();
+        default: fail($sformatf("unknown test %s", name));
+      endcase
+    end while (remaining.len() > 0);
 
     finish_run();
   end

@@ -85,6 +85,12 @@
       $display("BENCH FAIL %s (cycle %0d)", message, cycle);
   endfunction
 
+  // Ends the run at once, with the reason in the $error message.
+  function automatic void give_up(string message);
+    fail(message);
+    finish_run(message);
+  endfunction
+
   function automatic void check_cycle_limit(int limit);
     if (cycle > limit) begin
       fail($sformatf("watchdog: run exceeded %0d cycles", limit));
@@ -105,14 +111,14 @@
       rng_state = 64'd1;
   endfunction
 
-  function automatic void report_verdict();
+  function automatic void report_verdict(string reason);
     if (errors > MESSAGE_LIMIT)
       $display("INFO %0d failures not printed", errors - MESSAGE_LIMIT);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", errors);
-      $error("testbench failed");
+      $error("%s", reason);
     end
     $finish;
   endfunction
@@ -178,6 +184,46 @@
       if (act_values[lane][row][k] != 0 && wgt_values[column][k] != 0)
         pairs++;
     return pairs;
+  endfunction
+
+  // CONFIGURATION MODEL
+  // A configuration waits in pending_kc for the first tile start on or after
+  // the next chunk, and a later one replaces it there. A tile is kc chunks with
+  // the kc that is active at its first chunk.
+  int active_kc [LANES];
+  int pending_kc [LANES];                  // 0 for none
+  int chunks_left [LANES];                 // chunks still to come in the lane's current tile
+
+  function automatic void clear_configuration();
+    for (int lane = 0; lane < LANES; lane++) begin
+      active_kc[lane] = KC_MAX;
+      pending_kc[lane] = 0;
+      chunks_left[lane] = 0;
+    end
+  endfunction
+
+  function automatic void take_configuration(int lane, int kc);
+    pending_kc[lane] = kc;
+  endfunction
+
+  function automatic int next_tile_kc(int lane);
+    return (pending_kc[lane] != 0) ? pending_kc[lane] : active_kc[lane];
+  endfunction
+
+  // Called as a lane's chunk is queued. Returns the kc of the tile that the
+  // chunk starts, or 0 for a chunk inside a tile.
+  function automatic int start_chunk(int lane);
+    int tile_kc;
+    tile_kc = 0;
+    if (chunks_left[lane] == 0) begin
+      if (pending_kc[lane] != 0)
+        active_kc[lane] = pending_kc[lane];
+      pending_kc[lane] = 0;
+      chunks_left[lane] = active_kc[lane];
+      tile_kc = active_kc[lane];
+    end
+    chunks_left[lane]--;
+    return tile_kc;
   endfunction
 
   task automatic wait_cycles(int count);
