@@ -53,7 +53,8 @@ workload = "test=$workload"
 [[extra_bench]]
 top = "stc_lane_tb"
 files = ["tb/stc_lane_tb.sv"]
-plusargs = ["+test=lastword"]
+inc = ["tb"]
+plusargs = ["+test=lastword", "+test=cfgtile"]
 timescale = "1ns/1ps"
 
 # LANE PORT BUDGETS
