@@ -229,11 +229,91 @@ and the RTL stays frozen, so they were not reviewed again.
      - A configuration sent inside a tile, followed by another before the next
        tile starts, stops the lane until reset. The second waits at the head of
        the lane's input buffer for the first to be applied, which needs the
-       next tile's first chunk, queued behind it.
+       next tile's first chunk, queued behind it. The review of the fix (C2
+       below) showed the same stop for a configuration between tiles and a
+       second one inside the next tile's first chunk.
      - high
-     - None yet. The RTL is frozen, and the integration notes forbid the
-       sequence. The case stands open in ``signoff/pending``.
-     - None. A scratch lane run showed it (``runs/mutant_tests.rst``).
+     - Release 1.1: a configuration beat never waits. A second copy holds a
+       beat taken while the chunk that applies the pending copy is filling,
+       and any other beat replaces the pending copy (*Turaco-STC ECO flow
+       notes*).
+     - ``cfgtile`` run of both benches, which stops on release 1.0
+       (``runs/k5_test.rst``), and the release 1.1 sign-off runs
+
+
+Review of the K5 fix
+====================
+
+The changed specification, the RTL plan and the model change were reviewed
+before the RTL change by a reviewer with no part in them, who worked the cases
+below through all three and ran the patched lane in a scratch bench. No case
+gave a hang or a wrong result in the planned RTL. The cases that showed no
+fault were back-to-back configurations (two to four) at every point of a tile,
+a configuration 0 to 40 cycles after the previous beat against every phase of
+the chunk close, one in the first cycle after reset, K swinging between 64 and
+256 both ways, the drain stalled for 20,000 cycles, and a 69-chunk stream that
+wraps the chunk counters four times. An exhaustive check of the configuration
+logic against the binding rule over 9,167,006 sequences found no mismatch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 28 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - After reset, configurations of K = 64 and K = 256 and then a chunk. The
+       interface said the second goes to the second copy, which gives K = 64,
+       while its rules, the model and the RTL give K = 256. A mutant built as
+       written failed 1,092,480 of the exhaustive sequences.
+     - medium
+     - The second copy is left out of the interface, where it cannot be seen,
+       and the specification states when it is used: while the chunk that
+       applies the pending copy is filling, from its first beat to its close.
+     - ``cfgpair`` run of both benches, model test of a configuration
+       inside a tile's first chunk
+   * - C2
+     - A configuration between tiles and a second one inside the next tile's
+       first chunk, between its activation and weight packets. Release 1.0
+       stops with the second beat at the buffer head. The integration notes'
+       rule for release 1.0 allowed this sequence.
+     - high
+     - The planned RTL passes it. K5 and the release-1.0 limit are widened to
+       this case.
+     - ``cfgchunk`` run of both benches
+   * - C3
+     - Nothing in the plan ran the RTL. The new model tests cannot hang, and
+       one passes on the release-1.0 model. The cluster bench's ``config`` run
+       sends configurations between tiles only, so the second copy was never
+       exercised.
+     - medium
+     - Bench runs of the sequences in both benches, with a bound on cycles.
+     - ``cfgtile``, ``cfgchunk`` and ``cfgpair`` runs of both benches
+   * - C4
+     - The host rules said configuration is sent between tiles, yet configuration
+       timing defined its outcome inside a tile. A bench written from the
+       interface could not tell whether that stimulus is legal.
+     - medium
+     - A configuration packet may come between any two packets.
+     - Interface, host rules
+   * - C5
+     - Port comments of ``stc_lane_in.sv`` and ``stc_lane_ctrl.sv``, the
+       integration notes, the README and ``signoff/pending`` still described
+       the fault as open.
+     - low
+     - Brought to the fix with it. The comments are part of the patch.
+     - None
+   * - C6
+     - The winning rule read as if configurations applied at earlier tiles
+       took part, the K = 128 example bound the second configuration before
+       the tile start instead of at it, and the width of ``pend_seq`` had no
+       reason.
+     - low
+     - Reworded, and the specification derives the 4-bit difference.
+     - None
 
 
 Runs and checks

@@ -192,12 +192,11 @@ Host rules
   of 32 beats and one weight packet of eight groups, in either order, before any
   beat of its next chunk.
 - A tile is ``kc`` chunks, with the ``kc`` that is active at its first chunk.
-- Configuration is sent between tiles.
+- A configuration packet may come between any two packets, inside a tile or a
+  chunk too. Its outcome is given under configuration timing below.
 
 A tile that breaks the first two rules gives no defined result, and only a reset
-is sure to bring the lanes back to a known state. The cluster gives a defined
-outcome for a configuration sent inside a tile, described under configuration
-timing below.
+is sure to bring the lanes back to a known state.
 
 
 Results
@@ -217,30 +216,26 @@ lanes is free and a testbench must accept any interleave.
 Configuration timing
 ====================
 
-A lane holds one pending copy of the configuration besides the active one.
+A configuration binds to a chunk and takes effect at a tile start.
 
-- A configuration beat is accepted into the pending copy and bound to the first
-  chunk whose first beat follows the configuration beat in that lane's stream.
-- The pending setting is applied when a tile starts on that chunk or on a later
-  one, and never in the middle of a tile.
-- A second configuration beat that arrives before the chunk of the first has
-  started filling replaces the pending copy, so the later setting wins. Waiting
-  there would stop the lane, because that chunk is queued behind the beat.
-- Once the chunk of the pending copy has started filling, a further
-  configuration beat waits at the head of the lane's input buffer until the
-  copy is applied. Beats behind it wait too, the lane returns no credits, the
-  decoder stalls and ``op_ready`` falls. The stream holds and nothing is lost.
+- A configuration beat is taken from the lane's input buffer in the cycle that
+  it reaches the head, like any other beat, and never waits there.
+- It is bound to the first chunk whose first beat follows the configuration beat
+  in that lane's stream.
+- It takes effect at the first tile start on or after that chunk, and never in
+  the middle of a tile.
+- Of the configurations that are bound after the previous tile start and at or
+  before this one, the last one received wins and the others have no effect.
 
 For example, with K = 64, tile A computing and tile B already loaded, a
 configuration that arrives next binds to tile C. A and B keep the old K and C
 starts with the new one. A configuration sent inside a tile binds to the next
-chunk and takes effect at the first tile start on or after that chunk.
-
-Note that the wait above never ends in one case. If a configuration is sent
-inside a tile and a second one follows before the next tile starts, the second
-waits for a tile start whose first chunk is queued behind it, and the lane
-stops until reset. The host must not send that sequence. This is an open fault
-of the design (closure finding K5 of the design review).
+chunk and takes effect at the next tile start. With K = 128, a configuration
+between the two chunks of a tile binds to the second chunk, and one after the
+last chunk binds to the first chunk of the next tile. The tile keeps K = 128,
+the first configuration has no effect, and the next tile starts with the second.
+A configuration sent inside the first chunk of a tile, between its activation
+and weight packets, binds to the second chunk and takes effect at the tile after.
 
 
 Malformed headers
@@ -355,8 +350,7 @@ Spine, top to lane
   for several lanes waits until all of them have one. Beats never overtake one
   another.
 - The lane pulses ``spn_credit`` for one cycle for each beat popped from its
-  buffer, at most one a cycle. A configuration beat is popped only when the
-  lane's pending copy is free or its chunk has not started filling.
+  buffer, at most one a cycle.
 - A beat therefore never reaches a full lane buffer.
 
 Drain, lane to top
@@ -443,10 +437,12 @@ resource, or states that the order is free.
      - Push and pop in one cycle
      - Both take place. A push into a full buffer cannot happen because of the
        credits.
-   * - Lane input buffer head
-     - Configuration beat while the pending copy is full
-     - Before the copy's chunk starts filling, the beat replaces the copy.
-       After that, the beat waits at the head and later beats wait behind it.
+   * - Lane configuration
+     - Several configuration beats before one tile start, in any cycle against
+       the chunks around them
+     - Each beat is taken when it reaches the buffer head. The last one bound
+       after the previous tile start and at or before this one sets ``kc``, as
+       given under configuration timing.
    * - Weight-column queue
      - A DPG ahead of the others by ``COLQ`` columns
      - The DPG waits until the slowest DPG frees the oldest column

@@ -127,7 +127,7 @@ Lane units
      - Reads each finished tile on free bank read ports and sends 64-bit words on
        ``drn_``
    * - ``stc_lane_ctrl``
-     - Chunk and tile sequencing, chunk buffer hand-over, configuration copy
+     - Chunk and tile sequencing, chunk buffer hand-over, configuration copies
 
 Memories and line map
 =====================
@@ -393,6 +393,45 @@ alternates 0, 1, 0, 1 from reset, and each partial sum writes the tile that its
 own bit names. DPG d issues the first pair of a tile on buffer t only while the
 drain reports that buffer drained for it (``tb_free[t][d]``), and issuing clears
 that flag.
+
+
+Configuration copies
+--------------------
+
+``stc_lane_ctrl`` counts closed chunks in ``fill_seq`` and binds each
+configuration beat to the chunk that follows it. The beat is never held at the
+input buffer head, because the chunk that frees a copy can be queued behind
+it. The rules seen at the ports are given under configuration timing in
+*Turaco-STC interfaces*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Register
+     - Bits
+     - Meaning
+   * - ``kc_active``
+     - 2
+     - ``kc`` - 1 of the tile being built, 3 after reset
+   * - ``pend_valid``, ``pend_kc``
+     - 1, 2
+     - Pending copy, the configuration that the next tile start applies
+   * - ``pend_seq``
+     - 4
+     - First chunk that the pending copy may apply to
+   * - ``next_valid``, ``next_kc``
+     - 1, 2
+     - Second copy, bound to the chunk after the one filling
+
+The pending copy is applied when a chunk that opens a tile closes, if its chunk
+has been reached. The chunk that will apply it is then filling from its first
+beat taken to its close, and a beat taken in that time binds to the next chunk
+and goes to the second copy, which moves up when the chunk closes. Any other
+beat replaces the pending copy, since no tile can start between the two
+bindings. A copy is at most three chunks old when it is applied, so the sign of
+the 4-bit difference of ``fill_seq`` and ``pend_seq``, which turns only at eight
+chunks, tells whether its chunk has been reached.
 
 
 Drain

@@ -261,7 +261,7 @@ class Lane:
         self.banks = [[[0, 0] for _ in range(BANK_WORDS)] for _ in range(BANKS)]
         self.valid = [[[False, False] for _ in range(BANK_WORDS)] for _ in range(BANKS)]
         self.kc = KC_DEFAULT
-        self.pending = None
+        self.pending = []
         self.chunks_started = 0
         self.chunks_done = 0
         self.tile_bit = 0
@@ -283,7 +283,7 @@ class Lane:
 
     def beat(self, kind, last, data):
         if kind == KIND_CFG:
-            self.pending = (data & 3) + 1, self.chunks_started
+            self.pending.append(((data & 3) + 1, self.chunks_started))
             return
         self._start_beat()
         if kind == KIND_ACT:
@@ -316,9 +316,12 @@ class Lane:
         return values, bitmaps
 
     def _compute(self):
-        if self.tile_chunk == 0 and self.pending and self.pending[1] <= self.chunks_done:
-            self.kc = self.pending[0]
-            self.pending = None
+        # Of the configurations bound at or before a tile start, the last one wins.
+        if self.tile_chunk == 0:
+            due = [kc for kc, chunk in self.pending if chunk <= self.chunks_done]
+            if due:
+                self.kc = due[-1]
+            self.pending = [(kc, chunk) for kc, chunk in self.pending if chunk > self.chunks_done]
         base = self._base()
         act, act_map = self._operands(base, 32)
         wgt, wgt_map = self._operands(base + 32, 64)

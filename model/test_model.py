@@ -175,6 +175,37 @@ def test_configuration_waits_for_tile_start():
     assert results[0][64:] == m.reference_beats(acts[0][:, :64], weights[:, :64])
 
 
+
+def test_configuration_inside_tile_then_before_next_tile():
+    rng = np.random.default_rng(11)
+    acts = {0: m.random_matrix(rng, 16, 256, 0.5)}
+    weights = m.random_matrix(rng, 32, 256, 0.5)
+    # K = 128 tile, K = 64 between its chunks, K = 256 after it: the tile keeps 128 and the next runs at 256.
+    stream = m.cfg_packet(1, 2)
+    stream += m.act_packet(acts, 0) + m.wgt_packet(weights, 0, 1)
+    stream += m.cfg_packet(1, 1)
+    stream += m.act_packet(acts, 1) + m.wgt_packet(weights, 1, 1)
+    stream += m.cfg_packet(1, 4)
+    stream += m.tile_stream(acts, weights, 4, send_cfg=False)
+    results, _ = m.run_stream(stream)
+    assert len(results[0]) == 128
+    assert results[0][:64] == m.reference_beats(acts[0][:, :128], weights[:, :128])
+    assert results[0][64:] == m.reference_beats(acts[0], weights)
+
+
+def test_configuration_inside_first_chunk_of_its_tile():
+    rng = np.random.default_rng(13)
+    acts = {0: m.random_matrix(rng, 16, 128, 0.5)}
+    weights = m.random_matrix(rng, 32, 128, 0.5)
+    # K = 64 is due at the next tile. K = 128 arrives inside that tile's first chunk, so it waits one tile.
+    stream = m.cfg_packet(1, 1)
+    stream += m.act_packet(acts, 0) + m.cfg_packet(1, 2) + m.wgt_packet(weights, 0, 1)
+    stream += m.tile_stream(acts, weights, 2, send_cfg=False)
+    results, _ = m.run_stream(stream)
+    assert len(results[0]) == 128
+    assert results[0][:64] == m.reference_beats(acts[0][:, :64], weights[:, :64])
+    assert results[0][64:] == m.reference_beats(acts[0], weights)
+
 # CYCLE MODEL
 def test_dense_tile_reaches_the_bound():
     result = stc_cycle.simulate(16, 8, "dense", 3, 0)
