@@ -112,6 +112,7 @@ clean-lane:
 	rm -rf build/lane/*.odb build/lane/*.def build/lane/logs build/lane/reports build/lane/*.pass
 
 include flow/lane.mk
+include flow/lane_k5.mk
 
 .PHONY: synth-lane synth-cluster synth-pairs floorplan-lane pdn-lane scan-swap-lane place-lane \
   scan-stitch-lane legalize-lane ci-flow clean-lane
@@ -128,8 +129,8 @@ include checks/checks.mk
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS := build/signoff/logs
 
-lane-layout: build/lane/final.gds $(MACRO_VIEWS)
-cluster-layout: build/cluster/final.gds build/cluster/bump_sources.toml $(LANE_VIEW_FILES)
+lane-layout: $(K5)/final.gds $(K5_VIEW_FILES) $(K5)/abstract_diff.txt $(MACRO_VIEWS)
+cluster-layout: build/cluster/final.gds build/cluster/bump_sources.toml $(LANE_VIEW_FILES) $(K5_VIEW_FILES)
 ir-sustained-lane: $(IR_RUNS)/lane-sustained/report.json
 
 # Only a PASS verdict passes the step. OPEN exits 0 but is not signed off.
@@ -140,7 +141,7 @@ SIGNOFF_RECORD ?=
 
 signoff-lane:
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/stc_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOGS)/stc_lane.verdict
+	signoff run signoff/stc_lane_k5.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOGS)/stc_lane.verdict
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/stc_lane.verdict
 
 signoff-cluster:
@@ -228,7 +229,7 @@ signoff:
 # signoff left, in folders of their own.
 signoff-release-lane:
 	@mkdir -p $(SIGNOFF_LOGS)
-	signoff run signoff/stc_lane.toml --release -j $(SIGNOFF_JOBS) --out build/release/stc_lane 2>&1 \
+	signoff run signoff/stc_lane_k5.toml --release -j $(SIGNOFF_JOBS) --out build/release/stc_lane_k5 2>&1 \
 	  | tee $(SIGNOFF_LOGS)/stc_lane.release
 
 signoff-release-cluster:
@@ -268,19 +269,19 @@ handoff_sdc = mkdir -p $(@D)/logs && \
   HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SDC=$@ \
   $(call place_and_route,flow/handoff_sdc.tcl) > $(@D)/logs/$*.log 2>&1 || { tail -5 $(@D)/logs/$*.log; exit 1; }
 
-build/lane/sdc/stc_lane_%.sdc: $(call hashes,build/lane/final.odb build/lane/final.spef $(HANDOFF_SDC_TCL) $(LANE_VIEW_SDC))
+build/lane/sdc/stc_lane_%.sdc: $(call hashes,$(K5)/final.odb $(K5)/final.spef $(HANDOFF_SDC_TCL) $(LANE_VIEW_SDC))
 	$(call handoff_sdc,lane)
 
 build/cluster/sdc/stc_cluster_%.sdc: $(call hashes,build/cluster/final.odb build/cluster/final.spef $(HANDOFF_SDC_TCL) \
-  $(CLUSTER_SDC_FILES) $(LANE_VIEW_FILES))
+  $(CLUSTER_SDC_FILES) $(K5_VIEW_FILES))
 	$(call handoff_sdc,cluster)
 
 # CLUSTER VIEWS
 # One corner a session, as for the lane. The slow session also writes the abstract.
 $(CLUSTER_VIEWS)/stc_cluster_%.lib: $(call hashes,build/cluster/final.odb flow/cluster/views.tcl flow/cluster/kit.tcl \
-  flow/common/constraints.tcl $(CLUSTER_SDC_FILES) $(LANE_VIEW_FILES))
+  flow/common/constraints.tcl $(CLUSTER_SDC_FILES) $(K5_VIEW_FILES))
 	@mkdir -p $(CLUSTER_VIEWS)/logs
-	CLUSTER_VIEWS=$(CLUSTER_VIEWS) CLUSTER_DB=build/cluster/final.odb LANE_LEF=$(LANE_VIEWS)/stc_lane.lef CORNER=$* \
+	CLUSTER_VIEWS=$(CLUSTER_VIEWS) CLUSTER_DB=build/cluster/final.odb LANE_LEF=$(K5_VIEWS)/stc_lane.lef CORNER=$* \
 	  $(call place_and_route,flow/cluster/views.tcl) > $(CLUSTER_VIEWS)/logs/$*.log 2>&1 || \
 	  { tail -5 $(CLUSTER_VIEWS)/logs/$*.log; exit 1; }
 
@@ -303,7 +304,7 @@ $(IR_RUNS)/maps.png: $(IR_MAP_INPUTS) checks/ir_maps/ir_maps.py
 # The stimulus target writes build/stimulus/stc_cluster_virus.txt.
 handoff: lane-layout cluster-layout virus-stimulus $(HANDOFF_SDC) $(CLUSTER_VIEWS)/stc_cluster.lef \
   $(foreach corner,$(HANDOFF_CORNERS),$(CLUSTER_VIEWS)/stc_cluster_$(corner).lib) $(IR_RUNS)/maps.png \
-  build/lane/final.v build/lane/final.spef build/cluster/final.v build/cluster/final.spef flow/handoff.csv
+  $(K5)/final.v $(K5)/final.spef build/cluster/final.v build/cluster/final.spef flow/handoff.csv
 	rm -rf $(HANDOFF)
 	python3 flow/handoff.py --table flow/handoff.csv --out $(HANDOFF)
 

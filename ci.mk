@@ -14,7 +14,9 @@ early-cluster: $(EARLY_CLUSTER_INPUT) $(MACRO_VIEWS)
 # CI
 # Every step runs whatever happened before it, and its log is kept in
 # build/ci/logs. Three chains run side by side, because the two sign-off runs
-# with their mutants take longer than the layout chain.
+# with their mutants take longer than the layout chain. The layout chain and
+# the early runs take the frozen release-1.0 RTL, which the lane flow builds,
+# and the sign-off runs the released RTL with the K5 patch.
 CI := build/ci
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 CI_STEPS := lane-flow eq-lane early-lane floorplan-lane model-tests cycle-model signoff-lane \
@@ -34,10 +36,12 @@ ci-layout:
 ci-lane:
 	@$(call ci_step,model-tests,python3 model/test_model.py)
 	@$(call ci_step,cycle-model,python3 model/stc_cycle.py --report --pairs $(PAIRS))
-	@$(call ci_step,signoff-lane,$(MAKE) --no-print-directory macro-views && signoff run signoff/stc_lane.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI)/signoff_lane)
+	@$(call ci_step,signoff-lane,$(MAKE) --no-print-directory macro-views k5-rtl && \
+	  signoff run signoff/stc_lane_k5.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI)/signoff_lane)
 
 ci-cluster:
-	@$(call ci_step,signoff-cluster,$(MAKE) --no-print-directory macro-views && signoff run signoff/stc_cluster.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI)/signoff_cluster)
+	@$(call ci_step,signoff-cluster,$(MAKE) --no-print-directory macro-views k5-rtl && \
+	  signoff run signoff/stc_cluster.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI)/signoff_cluster)
 	@$(call ci_step,early-cluster,$(MAKE) --no-print-directory early-cluster)
 
 ci:

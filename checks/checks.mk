@@ -21,7 +21,7 @@ check-reset-x:
 # SLVT SHARE
 # Each level is counted on its final DEF once the flow writes one.
 SLVT_LIMIT ?= 32
-SLVT_LANE_DEF ?= $(if $(wildcard build/lane/final.def),build/lane/final.def,build/lane/legalize.def)
+SLVT_LANE_DEF ?= $(if $(wildcard $(K5)/final.def),$(K5)/final.def,build/lane/legalize.def)
 SLVT_CLUSTER_DEF ?= $(if $(wildcard build/cluster/final.def),build/cluster/final.def,build/cluster/place.def)
 
 check-slvt: build/lane/legalize.odb build/cluster/place.odb
@@ -31,7 +31,7 @@ check-slvt: build/lane/legalize.odb build/cluster/place.odb
 	  exit $$status
 
 # SCAN SHIFT OF THE LANE
-SCAN_LANE_DB ?= $(if $(wildcard build/lane/final.odb),build/lane/final.odb,build/lane/legalize.odb)
+SCAN_LANE_DB ?= $(if $(wildcard $(K5)/final.odb),$(K5)/final.odb,build/lane/legalize.odb)
 SCAN_WORK ?= $(CHECKS)/scan_lane
 SCAN_NETLIST ?= $(CHECKS)/scan_lane/stc_lane.v
 

@@ -6,8 +6,8 @@ FLAT_FUNC_SDC ?= constraints/stc_cluster_func.sdc
 FLAT_SHIFT_SDC ?= constraints/stc_cluster_shift.sdc
 FLAT_TOP_NETLIST ?= build/cluster/final.v
 FLAT_TOP_SPEF ?= build/cluster/final.spef
-FLAT_LANE_NETLIST ?= build/lane/final.v
-FLAT_LANE_SPEF ?= build/lane/final.spef
+FLAT_LANE_NETLIST ?= $(K5)/final.v
+FLAT_LANE_SPEF ?= $(K5)/final.spef
 FLAT_SESSIONS := func_slow func_fast shift_slow shift_fast
 FLAT_SIDE_BY_SIDE ?= 2
 
@@ -39,11 +39,11 @@ check-flat-timing:
 # CLOCK TREE, INSERTION DELAY AND UTILIZATION
 CLOCK_WORK ?= $(CHECKS)/clock_tree
 CLOCK_TARGETS ?= doc/spec.rst
-CLOCK_LANE_DB ?= build/lane/final.odb
-CLOCK_LANE_SPEF ?= build/lane/final.spef
+CLOCK_LANE_DB ?= $(K5)/final.odb
+CLOCK_LANE_SPEF ?= $(K5)/final.spef
 CLOCK_CLUSTER_DB ?= build/cluster/final.odb
 CLOCK_CLUSTER_SPEF ?= build/cluster/final.spef
-CLOCK_LANE_VIEWS ?= build/lane/views
+CLOCK_LANE_VIEWS ?= $(K5_VIEWS)
 CLOCK_SESSIONS := lane_slow lane_fast cluster_slow cluster_fast
 
 check-clock-tree: override THREADS = 1

@@ -4,7 +4,7 @@ CHECK_LANES = $(shell sed -n 's/.*localparam int LANES = \([0-9]*\);.*/\1/p' rtl
 # SCAN SHIFT OF THE CLUSTER
 # The routed top netlist with the routed lane netlist under all eight lanes.
 SCAN_CLUSTER_TOP ?= build/cluster/final.v
-SCAN_CLUSTER_LANE ?= build/lane/final.v
+SCAN_CLUSTER_LANE ?= $(K5)/final.v
 SCAN_CLUSTER_FLOPS ?= checks/sequential_cells.sv
 SCAN_CLUSTER_WORK ?= $(CHECKS)/scan_cluster
 
@@ -61,9 +61,9 @@ IR_RUNS := build/ir
 # Supply of the kit's typical corner, at which power and IR are judged.
 IR_SUPPLY_V ?= 0.7
 
-$(IR_RUNS)/lane-%/report.json: $(call checks_hashes,signoff/stc_lane.toml build/lane/final.def build/lane/final.gds)
+$(IR_RUNS)/lane-%/report.json: $(call checks_hashes,signoff/stc_lane_k5.toml $(K5)/final.def $(K5)/final.gds)
 	@mkdir -p $(IR_RUNS)
-	signoff run signoff/stc_lane.toml --only power,ir,lvs -j $(THREADS) --out $(@D) -D workload=$* \
+	signoff run signoff/stc_lane_k5.toml --only power,ir,lvs -j $(THREADS) --out $(@D) -D workload=$* \
 	  2>&1 | tee $(IR_RUNS)/lane-$*.log || test -f $@
 
 $(IR_RUNS)/cluster-%/report.json: $(IR_RUNS)/lane-%/report.json \
@@ -72,7 +72,7 @@ $(IR_RUNS)/cluster-%/report.json: $(IR_RUNS)/lane-%/report.json \
 	signoff run signoff/stc_cluster.toml --only power,ir -j $(THREADS) --out $(@D) -D workload=$* \
 	  -D lane_report=$(IR_RUNS)/lane-$*/report.json 2>&1 | tee $(IR_RUNS)/cluster-$*.log || test -f $@
 
-IR_MAPS_LANE_VIRUS ?= build/signoff/stc_lane
+IR_MAPS_LANE_VIRUS ?= build/signoff/stc_lane_k5
 IR_MAPS_LANE_SUSTAINED ?= $(IR_RUNS)/lane-sustained
 IR_MAPS_CLUSTER_VIRUS ?= build/signoff/stc_cluster
 IR_MAPS_CLUSTER_SUSTAINED ?= $(IR_RUNS)/cluster-sustained
@@ -95,7 +95,7 @@ check-ir-maps: $(foreach run,LANE_VIRUS LANE_SUSTAINED CLUSTER_VIRUS CLUSTER_SUS
 IR_TOP_WORK ?= $(CHECKS)/ir_top
 # The virus runs are the sign-off runs of both levels.
 IR_TOP_POWER_RUN ?= build/signoff/stc_cluster
-IR_TOP_LANE_REPORT ?= build/signoff/stc_lane/report.json
+IR_TOP_LANE_REPORT ?= build/signoff/stc_lane_k5/report.json
 IR_TOP_DB ?= build/cluster/final.odb
 
 check-ir-top: $(IR_TOP_POWER_RUN)/report.json $(IR_TOP_LANE_REPORT)

@@ -4,6 +4,10 @@ cluster_hashes = $(addprefix build/stamps/,$(addsuffix .sha256,$(1)))
 
 LANE_VIEWS := build/lane/views
 LANE_VIEW_SOURCE ?= build/lane/final.odb
+# The released lane, the release-1.0 lane after the K5 ECO (flow/lane_k5.mk).
+# The top's layout keeps the release-1.0 views above.
+K5 := build/lane/k5
+K5_VIEWS := $(K5)/views
 LANE_VIEW_SDC := $(wildcard constraints/stc_lane_*.sdc)
 CLUSTER_TCL := flow/cluster/settings.tcl flow/cluster/kit.tcl
 CLUSTER_SDC_FILES := $(wildcard constraints/stc_cluster_*.sdc)
@@ -120,9 +124,9 @@ build/cluster/final.def: build/cluster/final.odb
 	test -f $@
 
 # The top GDS takes the cells from the kit and the lane from its own GDS.
-build/cluster/final.gds: build/cluster/final.def flow/cluster/stream.py $(LANE_VIEWS)/stc_lane.lef build/lane/final.gds
+build/cluster/final.gds: build/cluster/final.def flow/cluster/stream.py $(K5_VIEWS)/stc_lane.lef $(K5)/final.gds
 	klayout -zz -r flow/cluster/stream.py -rd def_file=build/cluster/final.def -rd gds_file=$@ \
-	  -rd lane_lef=$(LANE_VIEWS)/stc_lane.lef -rd lane_gds=build/lane/final.gds \
+	  -rd lane_lef=$(K5_VIEWS)/stc_lane.lef -rd lane_gds=$(K5)/final.gds \
 	  2>&1 | tee build/cluster/logs/stream.log
 
 # SUPPLY SOURCES

@@ -1,13 +1,13 @@
 include = ["signoff/stc_cluster.limits.toml", "signoff/stc_cluster.sources.toml"]
-design = "designs/stc_cluster.json"
+design = "build/lane/k5/stc_cluster.json"
 patience = 3
 
 # The bench run whose activity gives power and IR drop, and the lane run whose
-# power each lane counts. An empty lane_report takes the best lane run under
-# build/signoff, so a run of another workload names its own.
+# power each lane counts, the released lane's own whole run. A run of another
+# workload names its own.
 [vars]
 workload = "virus"
-lane_report = ""
+lane_report = "build/signoff/stc_lane_k5/report.json"
 
 [files]
 synth = "build/cluster/synth.v"
@@ -42,9 +42,9 @@ lib = "build/macros/fakeregfile_64x64.lib"
 
 [[macro]]
 name = "stc_lane"
-lef = "build/lane/views/stc_lane.lef"
-gds = "build/lane/final.gds"
-lib = { slow = "build/lane/views/stc_lane_slow.lib", typical = "build/lane/views/stc_lane_typical.lib", fast = "build/lane/views/stc_lane_fast.lib" }
+lef = "build/lane/k5/views/stc_lane.lef"
+gds = "build/lane/k5/final.gds"
+lib = { slow = "build/lane/k5/views/stc_lane_slow.lib", typical = "build/lane/k5/views/stc_lane_typical.lib", fast = "build/lane/k5/views/stc_lane_fast.lib" }
 report = "$lane_report"
 
 # In func mode scan_in has only its hold check, since it reaches nothing but
