@@ -341,6 +341,26 @@ that rests on them is an estimate.
      - not read
      - 0 (639 of 3,192 windows)
      - 316,402 um2 die
+   * - ``k5_test.rst``
+     - f99518c (RTL 3baf568)
+     - lane and cluster benches
+     - RTL, ``cfgtile`` stops as K5 predicts
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``eco_k5.rst``
+     - 6269c92 (RTL 3baf568 and the K5 patch)
+     - lane
+     - ECO on the routed lane, final DEF, ``frozen`` and ``equiv`` passed
+     - +45.3
+     - 0.0
+     - +9.8 (FF)
+     - not read
+     - 0 (router)
+     - 105 cells added, 23 removed
 
 ``runs/signoff.csv`` holds the main figures of the last run recorded with
 ``signoff run ... --record`` (``make signoff-lane SIGNOFF_RECORD=--record``);
