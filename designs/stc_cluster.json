@@ -55,12 +55,12 @@
       "+test=stall",
       "+test=short",
       "+test=zeros",
-      "+test=config,cfgtile",
+      "+test=config,cfgtile,cfgchunk,cfgpair",
       "+test=malformed",
       "+test=extreme",
       "+test=gate",
       "+test=midreset",
-      "+test=fill"
+      "+test=fill,cfgrace"
     ],
     "timescale": "1ns/1ps"
   },

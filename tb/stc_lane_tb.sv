@@ -15,6 +15,7 @@ module stc_lane_tb;
   localparam int CONFIG_CASE_LIMIT = 10000;   // cycles, over twice the longest case
   localparam int HOLD_PERIOD = 1000;          // cycles of a drain hold pattern
   localparam int HOLD_LOW = 400;              // cycles of each period with no drain credit returned
+  localparam int RACE_DELAY_MAX = 40;         // cycles from a chunk's last beat to the configuration
 
   // DESIGN PORTS
   logic                   clk;
@@ -69,6 +70,8 @@ module stc_lane_tb;
   int credits_owed;
   int lane_credits;
   bit drain_hold;                          // credits are kept back while set
+  int hold_from;                           // cycle that starts a hold pattern for a whole case, 0 for none
+  int held_cycles;                         // cycles of that pattern with the lane out of credits
   bit tile_done;
   int idle_cycles;
   bit bounded_wait;                        // a wait with its own limit stands in for the watchdog
@@ -86,6 +89,11 @@ module stc_lane_tb;
     end
 
     check_reset_outputs();
+    if (hold_from > 0) begin
+      drain_hold = (cycle - hold_from) % HOLD_PERIOD < HOLD_LOW;
+      if (drain_hold && lane_credits == 0)
+        held_cycles++;
+    end
     monitor_drain();
     drive_spine();
     watch_progress();
@@ -207,12 +215,13 @@ module stc_lane_tb;
     take_configuration(0, kc);
   endfunction
 
-  function automatic void send_chunk(int chunk);
-    logic [8:0][255:0] beats;
-
+  function automatic void send_activations(int chunk);
     for (int line = 0; line < 2 * ROWS; line++)
       push_beat(KIND_ACT, line == 2 * ROWS - 1, activation_beat(0, line, chunk));
+  endfunction
 
+  function automatic void send_weights(int chunk);
+    logic [8:0][255:0] beats;
     for (int group = 0; group < 8; group++) begin
       beats = weight_group(chunk, group, 1'b0);
       push_beat(KIND_WMAP, 1'b0, beats[0]);
@@ -221,32 +230,56 @@ module stc_lane_tb;
     end
   endfunction
 
-  function automatic void send_tile(int kc, int inner_kc = 0, bit keep_config = 1'b0);
-    int tile_kc;
+  // With between_kc set, a configuration goes between the chunk's two packets.
+  function automatic void send_chunk(int chunk, bit weights_first = 1'b0, int between_kc = 0);
+    if (weights_first)
+      send_weights(chunk);
+    else
+      send_activations(chunk);
+    if (between_kc != 0)
+      send_config(between_kc);
+    if (weights_first)
+      send_activations(chunk);
+    else
+      send_weights(chunk);
+  endfunction
 
+  // Holds the tile that a chunk starts to the K that the run expects.
+  function automatic void open_chunk(int kc, int chunk);
+    int tile_kc;
+    tile_kc = start_chunk(0);
+    if (chunk == 0 && tile_kc != kc)
+      fail($sformatf("by the configuration rules the tile has K = %0d, the run expects K = %0d",
+                     CHUNK_K * tile_kc, CHUNK_K * kc));
+  endfunction
+
+  function automatic void fill_tile(int kc);
     for (int row = 0; row < ROWS; row++)
       for (int k = 0; k < CHUNK_K * kc; k++)
         act_values[0][row][k] = sparse_value(ZERO_PERCENT);
     for (int column = 0; column < COLS; column++)
       for (int k = 0; k < CHUNK_K * kc; k++)
         wgt_values[column][k] = sparse_value(ZERO_PERCENT);
+  endfunction
 
-    if (!keep_config)
-      send_config(kc);
-    for (int chunk = 0; chunk < kc; chunk++) begin
-      tile_kc = start_chunk(0);
-      if (chunk == 0 && tile_kc != kc)
-        fail($sformatf("by the configuration rules the tile has K = %0d, the run expects K = %0d",
-                       CHUNK_K * tile_kc, CHUNK_K * kc));
-      send_chunk(chunk);
-      if (chunk == 0 && inner_kc != 0)
-        send_config(inner_kc);
-    end
-
+  function automatic void expect_tile(int kc);
     for (int word = 0; word < TILE_WORDS; word++)
       expect_words.push_back({dot_product(0, word / 16, 2 * (word % 16) + 1, kc),
                               dot_product(0, word / 16, 2 * (word % 16), kc)});
     tile_done = 1'b0;
+  endfunction
+
+  function automatic void send_tile(int kc, int inner_kc = 0, bit keep_config = 1'b0);
+    fill_tile(kc);
+    if (!keep_config)
+      send_config(kc);
+    for (int chunk = 0; chunk < kc; chunk++) begin
+      open_chunk(kc, chunk);
+      send_chunk(chunk);
+      if (chunk == 0 && inner_kc != 0)
+        send_config(inner_kc);
+    end
+    expect_tile(kc);
   endfunction
 
   // Waits for every beat to go out, or with sent_only clear for every drain
@@ -371,6 +404,228 @@ module stc_lane_tb;
     config_case("K = 192 inside, K = 128 after, spine idle", 3, 2, 500, 1'b0);
   endtask
 
+  // CONFIGURATION CASES
+  // Every case starts its tile with a configuration of its own K, sends the
+  // configurations under test between chunks or packets, and ends with a tile
+  // that sends none and must run at the K that the configuration rules give.
+  function automatic void open_tile(int kc);
+    fill_tile(kc);
+    expect_tile(kc);
+    send_config(kc);
+  endfunction
+
+  function automatic void send_chunks(int kc, int first, int last);
+    for (int chunk = first; chunk <= last; chunk++) begin
+      open_chunk(kc, chunk);
+      send_chunk(chunk);
+    end
+  endfunction
+
+  function automatic void send_configs(int kcs [$]);
+    foreach (kcs[i])
+      send_config(kcs[i]);
+  endfunction
+
+  task automatic wait_sent(string step, int delay = 0);
+    wait_within(step, CONFIG_CASE_LIMIT, 1'b1, 1'b0);
+    wait_cycles(delay);
+  endtask
+
+  // Waits until the lane has returned the credit of every beat sent, so its
+  // input buffer is empty.
+  task automatic wait_taken(string step, int delay);
+    int start;
+    wait_sent(step);
+    start = cycle;
+    bounded_wait = 1'b1;
+    while (spine_credits < SPN_BUF) begin
+      if (cycle - start >= CONFIG_CASE_LIMIT)
+        give_up($sformatf("%s: %0d cycles without the lane popping its last %0d beats",
+                          step, CONFIG_CASE_LIMIT, SPN_BUF - spine_credits));
+      @(posedge clk);
+    end
+    bounded_wait = 1'b0;
+    wait_cycles(delay);
+  endtask
+
+  task automatic close_case(string step, int start, bit hold_drain = 1'b0);
+    wait_within(step, CONFIG_CASE_LIMIT, 1'b0, hold_drain);
+    $display("INFO %s took %0d cycles", step, cycle - start);
+    wait_cycles(20);
+    if (drn_valid === 1'b1)
+      fail($sformatf("%s: drain word after the last tile ended", step));
+  endtask
+
+  // The first configuration sets the tile's K. The second one comes inside the
+  // tile's first chunk, so it binds to the second chunk and must wait for the
+  // next tile start, even where the first chunk is the whole tile.
+  task automatic chunk_case(int first_kc, int second_kc, bit weights_first, bit hold_drain);
+    string step;
+    int start;
+    step = $sformatf("cfgchunk, K = %0d then K = %0d between the %s packets%s",
+                     CHUNK_K * first_kc, CHUNK_K * second_kc,
+                     weights_first ? "weight and activation" : "activation and weight",
+                     hold_drain ? ", drain held" : "");
+    start = cycle;
+
+    open_tile(first_kc);
+    for (int chunk = 0; chunk < first_kc; chunk++) begin
+      open_chunk(first_kc, chunk);
+      send_chunk(chunk, weights_first, (chunk == 0) ? second_kc : 0);
+    end
+    send_tile(second_kc, 0, 1'b1);
+    close_case(step, start, hold_drain);
+  endtask
+
+  // Each order of packets meets every change between 64, 128 and 256, and
+  // every case changes the K of the case before.
+  task automatic run_cfgchunk();
+    wait_running();
+    for (int weights_first = 0; weights_first < 2; weights_first++) begin
+      chunk_case(2, 1, weights_first, 1'b0);
+      chunk_case(4, 2, weights_first, 1'b0);
+      chunk_case(1, 4, weights_first, weights_first == 1);
+      chunk_case(2, 4, weights_first, 1'b0);
+      chunk_case(1, 2, weights_first, 1'b0);
+      chunk_case(4, 1, weights_first, 1'b0);
+    end
+  endtask
+
+  // Configurations back to back, where the last one must win. Release 1.0
+  // takes every case but the last two, where one group binds inside a tile and
+  // another follows before the next tile start.
+  task automatic run_cfgpair();
+    string step;
+    int start;
+    wait_running();
+
+    step = "cfgpair, K = 64 and 256 after reset";
+    reset_lane();
+    start = cycle;
+    send_configs('{1, 4});
+    send_tile(4, 0, 1'b1);
+    close_case(step, start);
+
+    step = "cfgpair, K = 256, 192, 64 and 128 after reset";
+    reset_lane();
+    start = cycle;
+    send_configs('{4, 3, 1, 2});
+    send_tile(2, 0, 1'b1);
+    close_case(step, start);
+
+    step = "cfgpair, K = 256, 64 and 192 after a K = 64 tile";
+    start = cycle;
+    send_tile(1);
+    send_configs('{4, 1, 3});
+    send_tile(3, 0, 1'b1);
+    close_case(step, start);
+
+    step = "cfgpair, K = 128 and 256 after the first of three chunks, drain held";
+    start = cycle;
+    open_tile(3);
+    send_chunks(3, 0, 0);
+    send_configs('{2, 4});
+    send_chunks(3, 1, 2);
+    send_tile(4, 0, 1'b1);
+    close_case(step, start, 1'b1);
+
+    step = "cfgpair, K = 64 and 192 before the last of four chunks";
+    start = cycle;
+    open_tile(4);
+    send_chunks(4, 0, 2);
+    send_configs('{1, 3});
+    send_chunks(4, 3, 3);
+    send_tile(3, 0, 1'b1);
+    close_case(step, start);
+
+    step = "cfgpair, pairs after the first and the third of four chunks";
+    start = cycle;
+    open_tile(4);
+    send_chunks(4, 0, 0);
+    send_configs('{2, 1});
+    send_chunks(4, 1, 2);
+    send_configs('{4, 2});
+    send_chunks(4, 3, 3);
+    send_tile(2, 0, 1'b1);
+    close_case(step, start);
+
+    step = "cfgpair, a pair inside a K = 128 tile and three after it";
+    start = cycle;
+    open_tile(2);
+    send_chunks(2, 0, 0);
+    send_configs('{4, 1});
+    send_chunks(2, 1, 1);
+    send_configs('{3, 1, 4});
+    send_tile(4, 0, 1'b1);
+    close_case(step, start);
+  endtask
+
+  // Each round sends a K = 64 tile and then a K = 128 tile. The K = 64 tile
+  // is followed by the configuration of the K = 128 tile. The K = 128 tile is
+  // followed by a decoy after its first chunk and by the configuration of the
+  // next K = 64 tile after its last. Each configuration goes out delay cycles
+  // after the chunk's last beat went out or, with from_credit set, after the
+  // lane returned that beat's credit, so over a sweep it is popped before, in
+  // and after the cycle that closes the chunk. Every configuration but the
+  // decoy takes effect at the next tile start. The decoy binds to the second
+  // chunk and is replaced before that tile start.
+  task automatic race_gap(string step, int delay, bit from_credit);
+    if (from_credit)
+      wait_taken(step, delay);
+    else
+      wait_sent(step, delay);
+  endtask
+
+  task automatic race_round(string step, int delay, bit from_credit, bit weights_first, int decoy_kc);
+    fill_tile(1);
+    expect_tile(1);
+    open_chunk(1, 0);
+    send_chunk(0, weights_first);
+    race_gap(step, delay, from_credit);
+    send_config(2);
+
+    fill_tile(2);
+    expect_tile(2);
+    open_chunk(2, 0);
+    send_chunk(0, weights_first);
+    race_gap(step, delay, from_credit);
+    send_config(decoy_kc);
+    open_chunk(2, 1);
+    send_chunk(1, weights_first);
+    race_gap(step, delay, from_credit);
+    send_config(1);
+  endtask
+
+  task automatic race_sweep(string step, int last_delay, bit from_credit, bit hold_drain);
+    int start;
+    start = cycle;
+    if (hold_drain) begin
+      hold_from = cycle;
+      held_cycles = 0;
+    end
+
+    send_config(1);
+    for (int delay = 0; delay <= last_delay; delay++)
+      race_round($sformatf("%s, delay %0d", step, delay), delay, from_credit, delay % 2 == 1,
+                 (delay % 4 < 2) ? 3 : 4);
+    send_tile(1, 0, 1'b1);
+    close_case(step, start);
+
+    if (hold_drain) begin
+      hold_from = 0;
+      drain_hold = 1'b0;
+      $display("INFO %s: the lane had no drain credit in %0d cycles", step, held_cycles);
+      if (held_cycles == 0)
+        fail($sformatf("%s: the drain never ran out of credits while they were held", step));
+    end
+  endtask
+
+  task automatic run_cfgrace();
+    wait_running();
+    race_sweep("cfgrace from the last beat", RACE_DELAY_MAX, 1'b0, 1'b0);
+    race_sweep("cfgrace from its credit, drain held", RACE_DELAY_MAX / 2, 1'b1, 1'b1);
+  endtask
+
   // FINISH
   function automatic void finish_run(string reason = "testbench failed");
     $display("INFO test %s seed %0d cycles %0d", test_name, seed, cycle);
@@ -399,6 +654,8 @@ module stc_lane_tb;
     credits_owed = 0;
     lane_credits = DRN_CREDITS;
     drain_hold = 1'b0;
+    hold_from = 0;
+    held_cycles = 0;
     tile_done = 1'b0;
     idle_cycles = 0;
     bounded_wait = 1'b0;
@@ -411,6 +668,9 @@ module stc_lane_tb;
     case (test_name)
       "lastword": run_lastword();
       "cfgtile": run_cfgtile();
+      "cfgchunk": run_cfgchunk();
+      "cfgpair": run_cfgpair();
+      "cfgrace": run_cfgrace();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

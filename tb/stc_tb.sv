@@ -18,9 +18,11 @@ module stc_tb;
   localparam int NEAR_CREDIT_LOOP = 7;        // cycles, lanes 0, 1, 4 and 5
   localparam int SPILL_BLOCK = 5;
   localparam int CONFIG_ZERO_PERCENT = 70;
+  localparam int RACE_ZERO_PERCENT = 90;      // keeps the compute of a sweep round short
   localparam int CONFIG_CASE_LIMIT = 15000;   // cycles, over twice the longest case
   localparam int HOLD_PERIOD = 1000;          // cycles of a result hold pattern
   localparam int HOLD_LOW = 400;              // cycles of each period with res_ready low
+  localparam int RACE_DELAY_MAX = 40;         // cycles from a packet's last beat to the configuration
   localparam byte MIN_VALUE = -128;
   localparam byte MAX_VALUE = 127;
 
@@ -103,6 +105,8 @@ module stc_tb;
   // result monitor
   int res_ready_percent;
   bit res_hold_low;
+  int hold_from;                           // cycle that starts a hold pattern for a whole case, 0 for none
+  int held_cycles;                         // cycles of that pattern with a result beat held back
   bit res_taken;
   bit res_stalled;
   logic [255:0] stalled_data;
@@ -150,6 +154,8 @@ module stc_tb;
   int tile_serial;
   int idle_cycles;
   bit bounded_wait;                        // a wait with its own limit stands in for the watchdog
+  int test_start;                          // cycle at which the running test of a list began
+  string test_running;
 
   // tile options
   bit pad_garbage;
@@ -178,7 +184,11 @@ module stc_tb;
     check_reset_outputs();
     check_error_flag();
     drive_operands();
+    if (hold_from > 0)
+      res_hold_low = (cycle - hold_from) % HOLD_PERIOD < HOLD_LOW;
     monitor_results();
+    if (hold_from > 0 && res_hold_low && res_stalled)
+      held_cycles++;
     if (stimulus_file != 0) begin
       scan_en = line_scan_en;
       scan_in = line_scan_in;
@@ -397,7 +407,10 @@ module stc_tb;
 
   // WATCHDOG
   function automatic void watch_progress();
-    check_cycle_limit(CYCLE_LIMIT);
+    if (cycle - test_start > CYCLE_LIMIT) begin
+      fail($sformatf("watchdog: test %s exceeded %0d cycles", test_running, CYCLE_LIMIT));
+      finish_run();
+    end
 
     if (op_taken || res_taken || res_hold_low || bounded_wait || !outstanding())
       idle_cycles = 0;
@@ -584,11 +597,7 @@ module stc_tb;
   // unless the tile must run at the K that the configuration rules give.
   function automatic void send_tile(logic [7:0] lanes, int kc, int inner_kc, bit keep_config);
     logic [7:0] stale;
-    int lane;
-    int row;
-    int column;
     int tile_kc;
-    longint pairs;
 
     stale = '0;
     for (int i = 0; i < LANES; i++)
@@ -610,6 +619,14 @@ module stc_tb;
       if (chunk == 0 && inner_kc != 0)
         send_config(lanes, inner_kc);
     end
+    expect_results(lanes, kc);
+  endfunction
+
+  function automatic void expect_results(logic [7:0] lanes, int kc);
+    int lane;
+    int row;
+    int column;
+    longint pairs;
 
     for (int index = 0; index < LANES * TILE_WORDS; index++) begin
       lane = index / TILE_WORDS;
@@ -1306,6 +1323,251 @@ module stc_tb;
     config_case("K = 64 inside, K = 256 after on lanes 0 to 3", 1, 8'h0F, 4, 0, 1'b0);
   endtask
 
+  // CONFIGURATION CASES
+  // These cases build their packets in the run itself rather than through tile
+  // requests, because configurations go between the packets of a chunk or
+  // wait on the port. Every case starts its tile with a configuration of its
+  // own K and ends with a tile that sends none and must run at the K that the
+  // configuration rules give.
+  function automatic void open_tile(logic [7:0] lanes, int kc);
+    fill_random(CONFIG_ZERO_PERCENT, CONFIG_ZERO_PERCENT);
+    expect_results(lanes, kc);
+    send_config(lanes, kc);
+  endfunction
+
+  // With between_kc set, a configuration goes between the chunk's two packets.
+  function automatic void send_parts(logic [7:0] lanes, int kc, int chunk, bit weights_first = 1'b0,
+                                     int between_kc = 0);
+    int tile_kc;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (!lanes[lane])
+        continue;
+      tile_kc = start_chunk(lane);
+      if (chunk == 0 && tile_kc != kc)
+        fail($sformatf("tile %0d lane %0d: by the configuration rules the tile has K = %0d, the run expects K = %0d",
+                       tile_serial - 1, lane, CHUNK_K * tile_kc, CHUNK_K * kc));
+    end
+
+    if (weights_first)
+      send_weights(lanes, chunk);
+    else
+      send_activations(lanes, chunk);
+    if (between_kc != 0)
+      send_config(lanes, between_kc);
+    if (weights_first)
+      send_activations(lanes, chunk);
+    else
+      send_weights(lanes, chunk);
+  endfunction
+
+  function automatic void send_chunks(logic [7:0] lanes, int kc, int first, int last);
+    for (int chunk = first; chunk <= last; chunk++)
+      send_parts(lanes, kc, chunk);
+  endfunction
+
+  function automatic void send_configs(logic [7:0] lanes, int kcs [$]);
+    foreach (kcs[i])
+      send_config(lanes, kcs[i]);
+  endfunction
+
+  function automatic void later_tile(logic [7:0] lanes, int kc);
+    fill_random(CONFIG_ZERO_PERCENT, CONFIG_ZERO_PERCENT);
+    send_tile(lanes, kc, 0, 1'b1);
+  endfunction
+
+  // Waits until the port has taken the last queued beat, then delay cycles
+  // more, so a delay of 0 puts the next packet right behind it.
+  task automatic wait_taken(string step, int delay);
+    int start;
+    start = cycle;
+    bounded_wait = 1'b1;
+    while (op_queue.size() > 0 || (op_valid && !op_taken)) begin
+      if (cycle - start >= CONFIG_CASE_LIMIT)
+        give_up($sformatf("%s: %0d cycles without the operand port taking every beat, %0d beats left",
+                          step, CONFIG_CASE_LIMIT, op_queue.size() + op_valid));
+      @(posedge clk);
+    end
+    bounded_wait = 1'b0;
+    wait_cycles(delay);
+  endtask
+
+  task automatic close_case(string step, int start, bit hold_results = 1'b0);
+    wait_within(step, CONFIG_CASE_LIMIT, 1'b0, hold_results);
+    $display("INFO %s took %0d cycles", step, cycle - start);
+    wait_done(step);
+  endtask
+
+  function automatic void config_options();
+    op_gap_percent = 10;
+    res_ready_percent = 90;
+    vary_packets = 1'b0;
+    pad_garbage = 1'b1;
+    garbage_headers = 1'b0;
+    bad_header_percent = 0;
+  endfunction
+
+  // The first configuration sets the tile's K. The second one comes inside the
+  // tile's first chunk, so it binds to the second chunk and must wait for the
+  // next tile start, even where the first chunk is the whole tile.
+  task automatic chunk_case(logic [7:0] lanes, int first_kc, int second_kc, bit weights_first,
+                            bit hold_results);
+    string step;
+    int start;
+    step = $sformatf("cfgchunk, K = %0d then K = %0d between the %s packets on lanes %b%s",
+                     CHUNK_K * first_kc, CHUNK_K * second_kc,
+                     weights_first ? "weight and activation" : "activation and weight", lanes,
+                     hold_results ? ", results held" : "");
+    start = cycle;
+
+    open_tile(lanes, first_kc);
+    for (int chunk = 0; chunk < first_kc; chunk++)
+      send_parts(lanes, first_kc, chunk, weights_first, (chunk == 0) ? second_kc : 0);
+    later_tile(lanes, second_kc);
+    close_case(step, start, hold_results);
+  endtask
+
+  // Each change between 64, 128 and 256 once, with the packet order
+  // alternating, and each case changes the K of the case before.
+  task automatic run_cfgchunk();
+    config_options();
+    chunk_case(8'hFF, 2, 1, 1'b0, 1'b0);
+    chunk_case(8'hFF, 4, 2, 1'b1, 1'b1);
+    chunk_case(8'h3C, 1, 4, 1'b0, 1'b0);
+    chunk_case(8'h3C, 2, 4, 1'b1, 1'b0);
+    chunk_case(8'hC3, 1, 2, 1'b0, 1'b0);
+    chunk_case(8'hC3, 4, 1, 1'b1, 1'b0);
+  endtask
+
+  // Configurations back to back, where the last one must win. Release 1.0
+  // takes every case but the last two, where one group binds inside a tile and
+  // another follows before the next tile start.
+  task automatic run_cfgpair();
+    string step;
+    int start;
+    config_options();
+
+    step = "cfgpair, K = 64 and 256 after reset";
+    reset_design(RESET_CYCLES);
+    start = cycle;
+    send_configs(8'hFF, '{1, 4});
+    later_tile(8'hFF, 4);
+    close_case(step, start);
+
+    step = "cfgpair, K = 256, 192, 64 and 128 after reset";
+    reset_design(RESET_CYCLES);
+    start = cycle;
+    send_configs(8'hFF, '{4, 3, 1, 2});
+    later_tile(8'hFF, 2);
+    close_case(step, start);
+
+    step = "cfgpair, K = 256, 64 and 192 after a K = 64 tile";
+    start = cycle;
+    open_tile(8'hFF, 1);
+    send_chunks(8'hFF, 1, 0, 0);
+    send_configs(8'hFF, '{4, 1, 3});
+    later_tile(8'hFF, 3);
+    close_case(step, start);
+
+    step = "cfgpair, K = 128 and 256 after the first of three chunks, results held";
+    start = cycle;
+    open_tile(8'h0F, 3);
+    send_chunks(8'h0F, 3, 0, 0);
+    send_configs(8'h0F, '{2, 4});
+    send_chunks(8'h0F, 3, 1, 2);
+    later_tile(8'h0F, 4);
+    close_case(step, start, 1'b1);
+
+    step = "cfgpair, K = 64 and 192 before the last of four chunks";
+    start = cycle;
+    open_tile(8'hF0, 4);
+    send_chunks(8'hF0, 4, 0, 2);
+    send_configs(8'hF0, '{1, 3});
+    send_chunks(8'hF0, 4, 3, 3);
+    later_tile(8'hF0, 3);
+    close_case(step, start);
+
+    step = "cfgpair, pairs after the first and the third of four chunks";
+    start = cycle;
+    open_tile(8'h5A, 4);
+    send_chunks(8'h5A, 4, 0, 0);
+    send_configs(8'h5A, '{2, 1});
+    send_chunks(8'h5A, 4, 1, 2);
+    send_configs(8'h5A, '{4, 2});
+    send_chunks(8'h5A, 4, 3, 3);
+    later_tile(8'h5A, 2);
+    close_case(step, start);
+
+    step = "cfgpair, a pair inside a K = 128 tile and three after it";
+    start = cycle;
+    open_tile(8'hFF, 2);
+    send_chunks(8'hFF, 2, 0, 0);
+    send_configs(8'hFF, '{4, 1});
+    send_chunks(8'hFF, 2, 1, 1);
+    send_configs(8'hFF, '{3, 1, 4});
+    later_tile(8'hFF, 4);
+    close_case(step, start);
+  endtask
+
+  // Each round sends a K = 64 tile and then a K = 128 tile on lanes 0 and 3,
+  // one near the top and one far from it. The K = 64 tile is followed by the
+  // configuration of the K = 128 tile. The K = 128 tile is followed by a decoy
+  // after its first chunk and by the configuration of the next K = 64 tile
+  // after its last. Each configuration goes on the port delay cycles after the
+  // chunk's last beat was taken, so over the sweep it is popped before, in and
+  // after the cycle that closes the chunk. Every configuration but the decoy
+  // takes effect at the next tile start. The decoy binds to the second chunk
+  // and is replaced before that tile start.
+  task automatic race_round(string step, logic [7:0] lanes, int delay, bit weights_first, int decoy_kc);
+    fill_random(RACE_ZERO_PERCENT, RACE_ZERO_PERCENT);
+    expect_results(lanes, 1);
+    send_parts(lanes, 1, 0, weights_first);
+    wait_taken(step, delay);
+    send_config(lanes, 2);
+
+    fill_random(RACE_ZERO_PERCENT, RACE_ZERO_PERCENT);
+    expect_results(lanes, 2);
+    send_parts(lanes, 2, 0, weights_first);
+    wait_taken(step, delay);
+    send_config(lanes, decoy_kc);
+    send_parts(lanes, 2, 1, weights_first);
+    wait_taken(step, delay);
+    send_config(lanes, 1);
+  endtask
+
+  task automatic race_sweep(string step, int delay_step, bit hold_results);
+    int start;
+    start = cycle;
+    if (hold_results) begin
+      hold_from = cycle;
+      held_cycles = 0;
+    end
+
+    send_config(8'h09, 1);
+    for (int delay = 0; delay <= RACE_DELAY_MAX; delay += delay_step)
+      race_round($sformatf("%s, delay %0d", step, delay), 8'h09, delay, (delay / delay_step) % 2 == 1,
+                 (delay % 4 < 2) ? 3 : 4);
+    later_tile(8'h09, 1);
+    wait_within(step, CONFIG_CASE_LIMIT, 1'b0, 1'b0);
+
+    if (hold_results) begin
+      hold_from = 0;
+      res_hold_low = 1'b0;
+      $display("INFO %s: a result beat was held back in %0d cycles", step, held_cycles);
+      if (held_cycles == 0)
+        fail($sformatf("%s: res_ready was never low with a result beat offered", step));
+    end
+    $display("INFO %s took %0d cycles", step, cycle - start);
+    wait_done(step);
+  endtask
+
+  task automatic run_cfgrace();
+    config_options();
+    op_gap_percent = 0;
+    res_ready_percent = 100;
+    race_sweep("cfgrace", 1, 1'b0);
+    race_sweep("cfgrace, results held", 4, 1'b1);
+  endtask
+
   // FINISH
   function automatic void finish_run(string reason = "testbench failed");
     $display("INFO test %s seed %0d cycles %0d operand beats %0d result beats %0d",
@@ -1343,6 +1605,8 @@ module stc_tb;
     error_seen = 1'b0;
     res_ready_percent = 100;
     res_hold_low = 1'b0;
+    hold_from = 0;
+    held_cycles = 0;
     res_taken = 1'b0;
     res_stalled = 1'b0;
     stalled_data = '0;
@@ -1358,6 +1622,8 @@ module stc_tb;
     tile_serial = 0;
     idle_cycles = 0;
     bounded_wait = 1'b0;
+    test_start = 0;
+    test_running = test_name;
     pad_garbage = 1'b0;
     vary_packets = 1'b0;
     garbage_headers = 1'b0;
@@ -1395,6 +1661,8 @@ module stc_tb;
         comma++;
       name = remaining.substr(0, comma - 1);
       remaining = remaining.substr(comma + 1, remaining.len() - 1);
+      test_start = cycle;
+      test_running = name;
       case (name)
         "sustained": run_sustained();
         "virus": run_virus();
@@ -1404,6 +1672,9 @@ module stc_tb;
         "zeros": run_zeros();
         "config": run_config();
         "cfgtile": run_cfgtile();
+        "cfgchunk": run_cfgchunk();
+        "cfgpair": run_cfgpair();
+        "cfgrace": run_cfgrace();
         "malformed": run_malformed();
         "extreme": run_extreme();
         "gate": run_gate();
