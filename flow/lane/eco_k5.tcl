@@ -17,13 +17,9 @@ proc is_register {inst} {
   return [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]
 }
 
+# Combinational standard cells only: no flop, clock gate, macro, tap or fill.
 proc is_logic {inst} {
   set master [$inst getMaster]
-  return [expect_logic $master]
-}
-
-# Combinational standard cells only: no flop, clock gate, macro, tap or fill.
-proc expect_logic {master} {
   if {[$master isBlock] || [$master isSequential]} {
     return 0
   }
@@ -107,7 +103,7 @@ proc touch {net} {
 
 # REMOVED REGISTERS
 # A removed flop's place in its scan chain passes to the added flops, in the
-# order of the cone file, so no chain changes length by more than they add.
+# order of the cone file. Its clock and scan enable nets serve them too.
 set chain_in ""
 set chain_out ""
 set removed_cells {}
@@ -129,8 +125,8 @@ foreach inst $removed_registers {
 }
 
 # KEPT REGISTERS
-# D is freed for the new cone. Clock and scan enable come from the first kept
-# register for the added ones.
+# D is freed for the new cone. With no removed flop, the added ones take the
+# clock and scan enable of the first kept register.
 set nets [dict create]
 foreach inst $kept {
   set pin [$inst findITerm D]
