@@ -291,7 +291,8 @@ logic against the binding rule over 9,167,006 sequences found no mismatch.
        exercised.
      - medium
      - Bench runs of the sequences in both benches, with a bound on cycles.
-     - ``cfgtile``, ``cfgchunk`` and ``cfgpair`` runs of both benches
+     - ``cfgtile``, ``cfgchunk``, ``cfgpair`` and ``cfgrace`` runs of both
+       benches
    * - C4
      - The host rules said configuration is sent between tiles, yet configuration
        timing defined its outcome inside a tile. A bench written from the
@@ -334,20 +335,32 @@ configuration rules. The cases change K from 128 to 64 and 256, hold the
 results back, leave the port idle before the next tile and name only half of
 the lanes in the second configuration. A case that does not finish within
 its cycle limit ends the run with an error that names the tile and beat
-waited for. The sign-off bench allows twelve runs at most, so its ``config``
-entry runs both (``+test=config,cfgtile``).
+waited for.
 
-The lane bench ``tb/stc_lane_tb.sv`` drives the lane's own ports and has two
-runs, ``lastword`` and ``cfgtile``. The cluster's reset reaches the top three
-edges before the lanes, so the top cannot see what a lane's drain port does in
-its first reset cycles. The ``lastword`` run resets the lane at each offset
-from sixteen words before the end of a drain until after its last word, and
-holds ``drn_valid``, ``drn_last`` and ``spn_credit`` low while the lane is in
-reset. The lane's sign-off configuration runs it as an extra bench. The
-lane's ``cfgtile`` run repeats the K5 cases on the spine and drain ports, with
-drain credits held back in one case. Both benches take their clock, random
-draws, payload packing, reference sums, configuration model and verdict from
-one include, ``tb/stc_tb_common.svh``.
+Three more runs cover the review of the fix. ``cfgchunk`` sends a
+configuration between tiles and a second between the activation and weight
+packets of the next tile's first chunk, in both packet orders and for all six
+changes of K among 64, 128 and 256 (C2). ``cfgpair`` sends two to four
+configurations back to back after reset, at a tile boundary, inside a tile and
+before a tile's last chunk, and the last one must win (C1). ``cfgrace`` sends
+the configuration 0 to 40 cycles after the previous chunk's last beat, so that
+its pop falls before the chunk closes, in the closing cycle and after it,
+with results held back in stretches (C3). The sign-off bench allows twelve
+runs at most, so ``config`` runs with ``cfgtile``, ``cfgchunk`` and
+``cfgpair`` in one entry, and ``fill`` with ``cfgrace``.
+
+The lane bench ``tb/stc_lane_tb.sv`` drives the lane's own ports and has five
+runs, ``lastword``, ``cfgtile``, ``cfgchunk``, ``cfgpair`` and ``cfgrace``. The
+cluster's reset reaches the top three edges before the lanes, so the top cannot
+see what a lane's drain port does in its first reset cycles. The ``lastword``
+run resets the lane at each offset from sixteen words before the end of a drain
+until after its last word, and holds ``drn_valid``, ``drn_last`` and
+``spn_credit`` low while the lane is in reset. The lane's sign-off
+configurations run it as an extra bench. The lane's ``cfgtile``, ``cfgchunk``,
+``cfgpair`` and ``cfgrace`` runs repeat those cases on the spine and drain
+ports, with drain credits held back in some. Both benches take their clock,
+random draws, payload packing, reference sums, configuration model and verdict
+from one include, ``tb/stc_tb_common.svh``.
 
 The floorplan check script is ``flow/check_floorplan.tcl``, which holds both
 levels to the floorplan and scan rules. The placed lane is also checked by

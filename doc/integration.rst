@@ -531,11 +531,13 @@ an estimate. Power counts each macro at a fixed 2.5 mW (single-port) or 3.0 mW
 Known limits
 ============
 
-- A configuration sent inside a tile, followed by a second one before the next
-  tile starts, stops the lane until reset. The second waits at the head of the
-  lane's input buffer for the first to be applied, which needs the next tile's
-  first chunk, queued behind it. The die must not send a second configuration
-  between a configuration inside a tile and the start of the next tile.
+- Release 1.0 stops a lane until reset when a second configuration follows a
+  pending one before the tile that applies it has closed its first chunk: a
+  configuration inside a tile and another before the next tile starts, or one
+  between tiles and another inside the next tile's first chunk. With release
+  1.0 the die must send configuration packets between tiles only, one between
+  two tiles. Release 1.1 removes the limit (*Turaco-STC ECO flow notes*); it
+  is not yet signed off.
 - The power-virus stimulus draws 2.6% less than the sustained workload, so the
   die's IR budget should take the sustained power as the worst: 64.05 mW a
   lane and 529.03 mW for the cluster on the release 1.0 build.

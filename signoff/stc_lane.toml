@@ -54,7 +54,7 @@ workload = "test=$workload"
 top = "stc_lane_tb"
 files = ["tb/stc_lane_tb.sv"]
 inc = ["tb"]
-plusargs = ["+test=lastword", "+test=cfgtile"]
+plusargs = ["+test=lastword", "+test=cfgtile", "+test=cfgchunk", "+test=cfgpair", "+test=cfgrace"]
 timescale = "1ns/1ps"
 
 # LANE PORT BUDGETS
