@@ -28,3 +28,17 @@ stc_lane,setup_slack_ns,0.049871
 stc_lane,synth_cells,71536
 stc_lane,timed_endpoints,93390
 stc_lane,wire_length_um,716198
+stc_lane_k5,bench_pairs,12
+stc_lane_k5,bench_tile_cycles,2838
+stc_lane_k5,cell_area_um2,15988
+stc_lane_k5,core_area_um2,31933.7
+stc_lane_k5,die_area_um2,32757.2
+stc_lane_k5,excepted_endpoints,0
+stc_lane_k5,exceptions,1
+stc_lane_k5,hold_slack_ns,0.009314
+stc_lane_k5,period_ns,0.909
+stc_lane_k5,power_mw,62.4598
+stc_lane_k5,setup_slack_ns,0.04987
+stc_lane_k5,synth_cells,71208
+stc_lane_k5,timed_endpoints,93398
+stc_lane_k5,wire_length_um,716950
