@@ -361,6 +361,16 @@ that rests on them is an estimate.
      - not read
      - 0 (router)
      - 105 cells added, 23 removed
+   * - ``k5_signoff.rst``
+     - 7e42c72 (RTL 3baf568 and the K5 patch), ECO build
+     - lane
+     - GDS, whole sign-off in ``stc_lane_k5``, SIGNOFF PASS
+     - +49.9
+     - 0.0
+     - +9.3 (FF)
+     - not read
+     - 0 (68 of 338 windows)
+     - 15,988 um2 cells
 
 ``runs/signoff.csv`` holds the main figures of the last run recorded with
 ``signoff run ... --record`` (``make signoff-lane SIGNOFF_RECORD=--record``);
