@@ -12,9 +12,9 @@ CHECK_LANE_CHAINS = $(shell sed -n 's/.*localparam int LANE_CHAINS = \([0-9]*\);
 RESET_X_TB ?= checks/reset_x/reset_x_tb.sv
 RESET_X_WORK ?= $(CHECKS)/reset_x
 
-check-reset-x:
+check-reset-x: $(K5_RTL)
 	@mkdir -p $(RESET_X_WORK)
-	$(call simulate_rtl,reset_x_tb,checks/sequential_cells.sv $(CHECK_MODELS) $(CLUSTER_RTL) $(RESET_X_TB)) \
+	$(call simulate_rtl,reset_x_tb,checks/sequential_cells.sv $(CHECK_MODELS) $(K5_CLUSTER_RTL) $(RESET_X_TB)) \
 	  2>&1 | tee $(RESET_X_WORK)/sim.log
 	grep -q '^reset_x: PASS' $(RESET_X_WORK)/sim.log
 

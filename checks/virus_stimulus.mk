@@ -7,7 +7,7 @@ VIRUS_STIMULUS := $(STIMULUS)/stc_cluster_virus.txt
 BENCH_PERIOD_NS := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
   designs/stc_cluster.json)
 VIRUS_PLUSARGS := +test=virus +period_ns=$(BENCH_PERIOD_NS)
-BENCH_FILES := checks/sequential_cells.sv $(CHECK_MODELS) $(CLUSTER_RTL) tb/stc_tb.sv
+BENCH_FILES := checks/sequential_cells.sv $(CHECK_MODELS) $(K5_CLUSTER_RTL) tb/stc_tb.sv
 BENCH_INCLUDES := tb/stc_tb_common.svh
 
 $(VIRUS_STIMULUS): $(call checks_hashes,$(BENCH_FILES) $(BENCH_INCLUDES) designs/stc_cluster.json)

@@ -8,6 +8,7 @@ k5_hashes = $(addprefix build/stamps/,$(addsuffix .sha256,$(1)))
 K5_PATCHED := stc_lane_ctrl.sv stc_lane_in.sv
 K5_RTL := $(addprefix $(K5)/rtl/,$(K5_PATCHED))
 K5_LANE_RTL := $(foreach file,$(LANE_RTL),$(if $(filter $(notdir $(file)),$(K5_PATCHED)),$(K5)/rtl/$(notdir $(file)),$(file)))
+K5_CLUSTER_RTL := $(foreach file,$(CLUSTER_RTL),$(if $(filter $(notdir $(file)),$(K5_PATCHED)),$(K5)/rtl/$(notdir $(file)),$(file)))
 K5_VIEW_FILES := $(K5_VIEWS)/stc_lane.lef $(foreach corner,slow typical fast,$(K5_VIEWS)/stc_lane_$(corner).lib)
 
 # PATCHED RTL
