@@ -371,6 +371,16 @@ that rests on them is an estimate.
      - not read
      - 0 (68 of 338 windows)
      - 15,988 um2 cells
+   * - ``k5_signoff.rst``
+     - 7e42c72 (RTL 3baf568 and the K5 patch), ECO build
+     - cluster
+     - GDS, whole sign-off with the released lane, SIGNOFF PASS
+     - +44.1
+     - 0.0
+     - +6.0 (FF)
+     - not read
+     - 0 (639 of 3,192 windows)
+     - 316,402 um2 die
 
 ``runs/signoff.csv`` holds the main figures of the last run recorded with
 ``signoff run ... --record`` (``make signoff-lane SIGNOFF_RECORD=--record``);
