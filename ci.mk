@@ -13,8 +13,9 @@ early-cluster: $(EARLY_CLUSTER_INPUT) $(MACRO_VIEWS)
 
 # CI
 # Every step runs whatever happened before it, and its log is kept in
-# build/ci/logs. Three chains run side by side, because the two sign-off runs
-# with their mutants take longer than the layout chain. The layout chain and
+# build/ci/logs. The layout chain runs beside the two sign-off runs, which run
+# one after the other: side by side, their coverage builds of 17 GB each and
+# the mutant syntheses ran a 48 GB machine out of memory. The layout chain and
 # the early runs take the frozen release-1.0 RTL, which the lane flow builds,
 # and the sign-off runs the released RTL with the K5 patch.
 CI := build/ci
@@ -32,6 +33,7 @@ ci-layout:
 	@$(call ci_step,eq-lane,$(MAKE) --no-print-directory eq-lane)
 	@$(call ci_step,early-lane,$(MAKE) --no-print-directory early-lane)
 	@$(call ci_step,floorplan-lane,$(MAKE) --no-print-directory check-floorplan-lane)
+	@$(call ci_step,early-cluster,$(MAKE) --no-print-directory early-cluster)
 
 ci-lane:
 	@$(call ci_step,model-tests,python3 model/test_model.py)
@@ -42,16 +44,18 @@ ci-lane:
 ci-cluster:
 	@$(call ci_step,signoff-cluster,$(MAKE) --no-print-directory macro-views k5-rtl && \
 	  signoff run signoff/stc_cluster.toml --only $(CI_SIGNOFF_CHECKS) --out $(CI)/signoff_cluster)
-	@$(call ci_step,early-cluster,$(MAKE) --no-print-directory early-cluster)
+
+ci-signoff: ci-lane
+	@$(MAKE) --no-print-directory ci-cluster
 
 ci:
 	@rm -rf $(CI)/results $(CI)/logs
 	@mkdir -p $(CI)/results $(CI)/logs
-	@$(MAKE) --no-print-directory -j3 ci-layout ci-lane ci-cluster
+	@$(MAKE) --no-print-directory -j2 ci-layout ci-signoff
 	@passed=0; failed=0; \
 	  for step in $(CI_STEPS); do \
 	    if grep -qs ' PASS ' $(CI)/results/$$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	  done; \
 	  echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
-.PHONY: early-lane early-cluster ci-layout ci-lane ci-cluster ci
+.PHONY: early-lane early-cluster ci-layout ci-lane ci-cluster ci-signoff ci
