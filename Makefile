@@ -129,7 +129,7 @@ include checks/checks.mk
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS := build/signoff/logs
 
-lane-layout: $(K5)/final.gds $(K5_VIEW_FILES) $(K5)/abstract_diff.txt $(MACRO_VIEWS)
+lane-layout: $(K5)/final.gds $(K5_VIEW_FILES) $(K5)/abstract_diff.txt $(K5_DESIGNS) $(MACRO_VIEWS)
 cluster-layout: build/cluster/final.gds build/cluster/bump_sources.toml $(LANE_VIEW_FILES) $(K5_VIEW_FILES)
 ir-sustained-lane: $(IR_RUNS)/lane-sustained/report.json
 
@@ -139,12 +139,12 @@ ir-sustained-lane: $(IR_RUNS)/lane-sustained/report.json
 # a run.
 SIGNOFF_RECORD ?=
 
-signoff-lane:
+signoff-lane: $(K5_DESIGNS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/stc_lane_k5.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOGS)/stc_lane.verdict
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/stc_lane.verdict
 
-signoff-cluster:
+signoff-cluster: $(K5_DESIGNS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/stc_cluster.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) 2>&1 | tee $(SIGNOFF_LOGS)/stc_cluster.verdict
 	grep -q '^SIGNOFF PASS' $(SIGNOFF_LOGS)/stc_cluster.verdict
@@ -154,19 +154,19 @@ signoff-cluster:
 # side by side and the steps of a stream (joined by +) one after another. Thread
 # counts are fixed, so a run repeats exactly.
 #
-# No phase may use more than 85% of the machine's 48.3 GB. The lane's whole
-# run alone reaches 40.5 GB machine-wide at -j 8, so it has a phase to itself.
-# Both whole runs and both sustained power runs build 10 GB netlist simulators,
-# and no two of them share a phase. The lane's sustained run takes the phase
-# between the whole runs, beside the top's layout and the checks that need only
-# the layouts. Peaks assumed for this layout, machine-wide:
-#   signoff-cluster    40 GB at -j 10, as the lane's run
-#   phase 3            30 GB, the sustained run's 12 GB with the clock tree
-#                      check's four sessions of 4 GB and 2 GB idle
+# No phase may use more than 85% of the machine's 47.2 GiB (48.3 GB). Both
+# whole runs and both sustained power runs build netlist simulators, and no two
+# of them share a phase. Measured machine peaks (runs/k5_signoff.rst):
+#   signoff-lane       40.1 GiB at -j 8, alone, 15.0% free
+#   signoff-cluster    36.7 GiB at -j 10, with the own checks of phase 3 beside
+#                      it for its last half
+# Phase 3 is assumed at 30 GB: the sustained run's 12 GB with the clock tree
+# check's four sessions of 4 GB. The reset and virus checks follow the lane's
+# layout, which makes the patched RTL copies that they read.
 SIGNOFF_LANE_JOBS ?= 8
 SIGNOFF_CLUSTER_JOBS ?= 10
 SIGNOFF_PHASES := \
-  lane-layout,synth-cluster+check-reset-x+check-virus-replay \
+  lane-layout+check-reset-x+check-virus-replay,synth-cluster \
   signoff-lane \
   ir-sustained-lane,cluster-layout+check-slvt+check-floorplan-lane+check-floorplan-cluster+check-clock-tree+check-flat-timing+check-scan-lane+check-scan-cluster+check-grid-drc \
   signoff-cluster \
@@ -227,12 +227,12 @@ signoff:
 # RELEASE BARS
 # The sign-off command's release run of each level, on the build that make
 # signoff left, in folders of their own.
-signoff-release-lane:
+signoff-release-lane: $(K5_DESIGNS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/stc_lane_k5.toml --release -j $(SIGNOFF_JOBS) --out build/release/stc_lane_k5 2>&1 \
 	  | tee $(SIGNOFF_LOGS)/stc_lane.release
 
-signoff-release-cluster:
+signoff-release-cluster: $(K5_DESIGNS)
 	@mkdir -p $(SIGNOFF_LOGS)
 	signoff run signoff/stc_cluster.toml --release -j $(SIGNOFF_JOBS) --out build/release/stc_cluster 2>&1 \
 	  | tee $(SIGNOFF_LOGS)/stc_cluster.release

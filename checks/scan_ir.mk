@@ -61,7 +61,7 @@ IR_RUNS := build/ir
 # Supply of the kit's typical corner, at which power and IR are judged.
 IR_SUPPLY_V ?= 0.7
 
-$(IR_RUNS)/lane-%/report.json: $(call checks_hashes,signoff/stc_lane_k5.toml $(K5)/final.def $(K5)/final.gds)
+$(IR_RUNS)/lane-%/report.json: $(call checks_hashes,signoff/stc_lane_k5.toml $(K5)/final.def $(K5)/final.gds) $(K5_DESIGNS)
 	@mkdir -p $(IR_RUNS)
 	signoff run signoff/stc_lane_k5.toml --only power,ir,lvs -j $(THREADS) --out $(@D) -D workload=$* \
 	  2>&1 | tee $(IR_RUNS)/lane-$*.log || test -f $@

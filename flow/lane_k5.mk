@@ -28,7 +28,9 @@ $(K5_RTL): $(K5)/rtl/.patched
 $(K5)/stc_%.json: designs/stc_%.json flow/k5_design.py $(K5)/rtl/.patched
 	python3 flow/k5_design.py $< --patched $(K5_RTL) --out $@
 
-k5-rtl: $(K5_RTL) $(K5)/stc_lane.json $(K5)/stc_cluster.json
+K5_DESIGNS := $(K5)/stc_lane.json $(K5)/stc_cluster.json
+
+k5-rtl: $(K5_RTL) $(K5_DESIGNS)
 
 # SYNTHESIS
 $(K5)/synth.v: $(call k5_hashes,$(K5_LANE_RTL) $(LANE_SDC) $(SYNTH_INPUTS) tools/tools.mk) $(STAMPS)/setting/PAIRS
