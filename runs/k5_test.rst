@@ -40,6 +40,27 @@ reference with the first configuration winning gave ``K = 64, the run expects
 K = 256``, a hold length of zero gave ``res_ready was never low``, and tiles
 declared at the wrong K mismatched from drain word 256.
 
+The review of the fix added ``cfgchunk``, ``cfgpair`` and ``cfgrace`` (commit
+4eb24da). Run by the simulator alone on the release-1.0 RTL, each stops at its
+first hang::
+
+  lane cfgchunk:    BENCH FAIL cfgchunk, K = 128 then K = 64 between the activation and weight packets:
+    10000 cycles without drain word 0 of tile 0, 512 words and 277 spine beats left (cycle 10024)
+  lane cfgpair:     BENCH FAIL cfgpair, pairs after the first and the third of four chunks:
+    10000 cycles without drain word 0 of tile 7 (cycle 20110)
+  lane cfgrace:     BENCH FAIL cfgrace from the last beat, delay 1: 10000 cycles without the lane
+    taking every spine beat, 101 beats left (cycle 10671)
+  cluster cfgchunk: BENCH FAIL cfgchunk ... 15000 cycles without lane 0 returning tile 0 (cycle 15020)
+  cluster cfgpair:  BENCH FAIL cfgpair ... 15000 cycles without lane 1 returning tile 8 (cycle 29610)
+  cluster cfgrace:  BENCH FAIL cfgrace, delay 1: 15000 cycles without the operand port taking every
+    beat, 132 beats left (cycle 15720)
+
+The first five cases of ``cfgpair`` pass on release 1.0, which accepts one
+group of configurations before a tile start; its sixth hangs. Two faulty
+copies of the patched logic, which take the second copy in the closing cycle
+or overwrite a beat taken in it, are caught by ``cfgrace`` and ``cfgpair``.
+``cfgchunk`` catches neither.
+
 The runs stand as misses on the release-1.0 configurations in
 ``signoff/pending`` until the fix lands. They do not check that a configuration
 beat's credit returns in the cycle it reaches the head, and they hold no
