@@ -30,7 +30,7 @@ check-flat-timing:
 	done; \
 	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
 	for session in $(FLAT_SESSIONS); do \
-	  grep -h '^flat_timing .*: \(setup\|hold\|PASS\|FAIL\)' $(FLAT_WORK)/$$session.log || tail -3 $(FLAT_WORK)/$$session.log; \
+	  grep -h '^flat_timing .*: \(setup\|hold\|[0-9]* macros\|PASS\|FAIL\)' $(FLAT_WORK)/$$session.log || tail -3 $(FLAT_WORK)/$$session.log; \
 	  grep -q '^flat_timing .*: PASS$$' $(FLAT_WORK)/$$session.log || status=1; \
 	done; \
 	if [ $$status = 0 ]; then echo "flat_timing: PASS"; else echo "flat_timing: FAIL"; fi; \

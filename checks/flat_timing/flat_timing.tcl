@@ -65,12 +65,56 @@ set sdc_file [dict get $input_files sdc]
 source flow/common/constraints.tcl
 set_propagated_clock [all_clocks]
 
+# MACRO DERATE
+# The cluster SDC derates cells and nets by 5% and names no macro, since the
+# top's own flow loads no macro view. Each lane's macros get the 10% of their
+# typical-only views here, as in the lane SDC (specification, Clocks and modes).
+set macro_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_256x32 */fakeregfile_64x64}]
+set_timing_derate -early -cell_delay 0.90 $macro_cells
+set_timing_derate -late -cell_delay 1.10 $macro_cells
+
 # ANNOTATION
 source checks/parasitics.tcl
 set missing [unannotated_drivers]
 puts "flat_timing $mode $corner: [llength $lanes] lanes, [llength $missing] loaded drivers without parasitics"
 if {[llength $missing]} {
   error "flat_timing $mode $corner: no parasitics at [lrange $missing 0 9]"
+}
+
+# DERATE AS TIMED
+# Each macro's clock-to-output delay as timed, over its library delay, must be
+# 0.90 early and 1.10 late. A macro timed at any other derate stops the check.
+set macros [get_cells -hierarchical -filter "ref_name =~ fake*" *]
+set expected [expr {[llength $lanes] * 13}]
+if {[llength $macros] != $expected} {
+  error "flat_timing $mode $corner: [llength $macros] macro instances, not $expected"
+}
+set off {}
+foreach macro $macros {
+  set arc {}
+  foreach edge [get_timing_edges -of_objects $macro] {
+    set from [get_property $edge from_pin]
+    if {[get_property $from is_register_clock] && [get_property [get_property $edge to_pin] direction] eq "output"} {
+      set arc $edge
+      break
+    }
+  }
+  if {$arc eq ""} {
+    error "flat_timing $mode $corner: [get_full_name $macro] has no clock-to-output arc"
+  }
+  set from [get_property $arc from_pin]
+  set to [get_property $arc to_pin]
+  set late [expr {([get_property $to arrival_max_rise] - [get_property $from arrival_max_rise]) \
+    / [get_property $arc delay_max_rise]}]
+  set early [expr {([get_property $to arrival_min_rise] - [get_property $from arrival_min_rise]) \
+    / [get_property $arc delay_min_rise]}]
+  if {abs($late - 1.10) > 0.001 || abs($early - 0.90) > 0.001} {
+    lappend off [format "%s %.3f/%.3f" [get_full_name $macro] $early $late]
+  }
+}
+puts "flat_timing $mode $corner: [llength $macros] macros, [llength $off] not derated 0.90/1.10"
+if {[llength $off]} {
+  error "flat_timing $mode $corner: macros timed at other derates (early/late): [lrange $off 0 4]"
 }
 
 # REPORTS
