@@ -51,8 +51,10 @@ when the content of its inputs changes.
      - ``patch.odb``, ``place.odb``, ``route.odb``
      - On the routed release-1.0 lane: frees the D pins of the kept registers,
        removes ``pend_open`` and gives its scan chain place to the three new
-       flops, builds the new cones with a buffer on every release net that
-       feeds two or more new pins, sweeps the old cone cells that nothing reads,
+       flops, builds the new cones, gives a buffer of their own to the new
+       pins of every release net that feeds two or more of them from a driver
+       with under 100 ps of setup slack in the release, sweeps the old cone
+       cells that nothing reads,
        places the new cells with every start cell locked, and routes the
        changed nets incrementally.
    * - ``eco_k5_repair.tcl``
@@ -88,6 +90,8 @@ Sign-off configuration
 lane's limits unchanged and reads the patched design, the new netlist and the
 ECO's final layout. Its ``[frozen]`` table starts from the release-1.0 DEF and
 keeps ports, placement, pins, pin order and outline. ``except`` names the 23
-removed cells, the 22 swept cone cells and ``pend_open``. The top's
+removed cells, the 22 swept cone cells and ``pend_open``. Its goals hold
+the patch to no cell moved or resized, at most the 23 removed, and at most 94
+added, a tenth of a percent of the lane's 94,000 cells. The top's
 configuration reads the new lane views and GDS, and its layout is the
 release-1.0 layout, built from the release-1.0 lane views.

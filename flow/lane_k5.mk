@@ -49,7 +49,7 @@ $(K5)/cones.tcl: $(call k5_hashes,$(K5)/synth.v eco/k5/registers.txt flow/lane/e
   flow/common/platform.tcl flow/common/lef.tcl)
 	$(call k5_stage,eco_k5_cones)
 
-$(K5)/route.odb: $(call k5_hashes,build/lane/final.odb $(K5)/cones.tcl eco/k5/registers.txt flow/lane/eco_k5.tcl \
+$(K5)/route.odb: $(call k5_hashes,build/lane/final.odb build/lane/final.spef $(K5)/cones.tcl eco/k5/registers.txt flow/lane/eco_k5.tcl \
   $(LANE_LAYOUT_TCL))
 	$(call k5_stage,eco_k5)
 

@@ -41,7 +41,7 @@ max = 23
 
 [[goal]]
 figure = "cells_added"
-max = 120
+max = 94
 
 [[mode]]
 name = "func"

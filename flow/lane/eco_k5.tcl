@@ -6,7 +6,22 @@ set sdc_file constraints/stc_lane_func.sdc
 source flow/common/constraints.tcl
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
+read_spef build/lane/final.spef
 source build/lane/k5/cones.tcl
+
+# RELEASE SLACK
+# The setup slack at each driver that the new cones read, on the release before
+# any edit. A register that the ECO adds has no release paths.
+set release_slack {}
+foreach entry $cone_boundary {
+  lassign $entry net_name kind name pin_name
+  if {$kind eq "port"} {
+    set driver [get_ports -quiet $name]
+  } else {
+    set driver [get_pins -quiet $name/$pin_name]
+  }
+  dict set release_slack $net_name [expr {[llength $driver] ? [get_property $driver slack_max] : 1e30}]
+}
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -212,11 +227,15 @@ foreach cell $cone_cells {
   lappend new_cells $inst
 }
 # BOUNDARY BUFFERS
-# A net of the release that feeds two or more new pins gives them one buffer of
-# their own, so that its own paths see one more pin load and no more.
+# A release net that feeds two or more new pins, and whose driver has under
+# 100 ps of setup slack in the release, gives them one buffer of their own, so
+# that its own paths see one more pin load and no more. Nets with more slack
+# take the new loads unbuffered, which keeps the patch small.
+set buffer_slack 100
 set boundary_buffers 0
 foreach entry $cone_boundary {
   set net [dict get $nets [lindex $entry 0]]
+  if {[dict get $release_slack [lindex $entry 0]] >= $buffer_slack} continue
   set new_pins {}
   foreach pin [$net getITerms] {
     if {[$pin isInputSignal] && [lsearch -exact $new_cells [$pin getInst]] >= 0} {
@@ -235,6 +254,8 @@ foreach entry $cone_boundary {
   touch $buffered
   lappend new_cells $buffer
   incr boundary_buffers
+  puts [format "eco k5: boundary buffer for %s %s, %d new pins, release slack %.1f ps" [lindex $entry 2] \
+    [lindex $entry 3] [llength $new_pins] [dict get $release_slack [lindex $entry 0]]]
 }
 puts "eco k5: $boundary_buffers boundary buffers"
 
