@@ -265,16 +265,19 @@ HANDOFF_SDC := $(foreach level,lane cluster,$(foreach mode,func shift,$(foreach 
   build/$(level)/sdc/stc_$(level)_$(mode)_$(corner).sdc)))
 HANDOFF_SDC_TCL := flow/handoff_sdc.tcl flow/cluster/kit.tcl flow/common/constraints.tcl
 
+# $(call handoff_sdc,LEVEL,DB,SPEF): the database and SPEF are those that the
+# manifest ships, and the cluster reads the released lane's views.
 handoff_sdc = mkdir -p $(@D)/logs && \
   HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) HANDOFF_SDC=$@ \
+  HANDOFF_DB=$(2) HANDOFF_SPEF=$(3) HANDOFF_LANE_VIEWS=$(K5_VIEWS) \
   $(call place_and_route,flow/handoff_sdc.tcl) > $(@D)/logs/$*.log 2>&1 || { tail -5 $(@D)/logs/$*.log; exit 1; }
 
 build/lane/sdc/stc_lane_%.sdc: $(call hashes,$(K5)/final.odb $(K5)/final.spef $(HANDOFF_SDC_TCL) $(LANE_VIEW_SDC))
-	$(call handoff_sdc,lane)
+	$(call handoff_sdc,lane,$(K5)/final.odb,$(K5)/final.spef)
 
 build/cluster/sdc/stc_cluster_%.sdc: $(call hashes,build/cluster/final.odb build/cluster/final.spef $(HANDOFF_SDC_TCL) \
   $(CLUSTER_SDC_FILES) $(K5_VIEW_FILES))
-	$(call handoff_sdc,cluster)
+	$(call handoff_sdc,cluster,build/cluster/final.odb,build/cluster/final.spef)
 
 # CLUSTER VIEWS
 # One corner a session, as for the lane. The slow session also writes the abstract.

@@ -9,11 +9,12 @@ if {$level eq "lane"} {
     read_liberty $platform_dir/lib/NLDM/$macro.lib
   }
 } else {
-  read_lef build/lane/views/stc_lane.lef
-  read_liberty build/lane/views/stc_lane_$corner.lib
+  read_lef $::env(HANDOFF_LANE_VIEWS)/stc_lane.lef
+  read_liberty $::env(HANDOFF_LANE_VIEWS)/stc_lane_$corner.lib
 }
-read_db build/$level/final.odb
-read_spef build/$level/final.spef
+# The database, parasitics and lane views that the manifest ships beside this SDC.
+read_db $::env(HANDOFF_DB)
+read_spef $::env(HANDOFF_SPEF)
 
 # ARRIVALS AS NUMBERS
 # The port budgets count from the mean clock arrival at the registers. It is
