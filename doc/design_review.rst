@@ -379,8 +379,8 @@ runs on the final netlists and the routed design.
      - Record
    * - R1
      - A chunk fills in 419 cycles against 699 of compute at ``PAIRS`` = 12
-       (418 against 527 at 16). The sustained run takes 2,837 cycles a tile
-       at 12 against a limit of 2,933.
+       (418 against 527 at 16). The sustained run's tile cycles at 12, against
+       a limit of 2,933, are in the README's table of targets.
      - ``runs/model.rst``, sustained run
    * - R4
      - The drain takes 505 cycles in the model (18% to 29% of the tile) and at
@@ -397,9 +397,11 @@ runs on the final netlists and the routed design.
      - The line port no longer limits any value, but fill does. ``PAIRS`` = 24
        misses its limit (1,771 against 1,467 cycles), because the operand port
        needs about 402 cycles to fill a chunk against 367 of compute.
-       ``PAIRS`` = 20 misses by 17 cycles with the model's ten-cycle credit
-       loop and passes (1,705 cycles) with the eight-cycle loop of the RTL.
-     - ``runs/model.rst``
+       ``PAIRS`` = 20 fails: the model gives 1,777 cycles with its ten-cycle
+       credit loop and 1,705 with the eight-cycle loop of the RTL, and the RTL
+       built with ``PAIRS`` = 20 takes 1,731 to 1,765 cycles over eight seeds
+       against the limit of 1,760.
+     - ``runs/model.rst``, ``runs/port_figures.rst``
    * - R9
      - The lane synthesizes to 70,959 to 78,856 cells and 22,592 to 23,024
        flops over the legal ``PAIRS`` values, about three times the estimate.

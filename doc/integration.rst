@@ -7,8 +7,12 @@ inside it. It has one clock and keeps every signal pin within the spine band of
 its west and east edges. Signals route on M1 to M7. M8 and M9 carry only power,
 and the die connects to them at the bump sites.
 
-The outline follows from the lane, which is 128.520 x 254.880 um at
-``PAIRS`` = 12. The top floorplan writes these figures to
+Outline
+=======
+
+These are the built figures, derived as *Turaco-STC specification*, section
+"Floorplan", describes. The lane flow prints the lane's area, core and
+utilization at the floorplan, and the top floorplan writes the rest to
 ``build/cluster/floorplan.rpt``.
 
 .. list-table::
@@ -16,16 +20,24 @@ The outline follows from the lane, which is 128.520 x 254.880 um at
    :widths: 30 70
 
    * - Item
-     - Value (um)
-   * - Outline
-     - 555.120 x 569.970
-   * - Spine
-     - y = 260.010 to 309.960 (49.95 tall)
+     - Value
+   * - Lane placement area at ``PAIRS`` = 12
+     - 17,190.5 um2
+   * - Lane core
+     - 126.360 x 252.720 um, 53.8% at the floorplan
+   * - Lane outline
+     - 128.520 x 254.880 um
+   * - Cluster outline
+     - 555.120 x 569.970 um
+   * - Margins, lane edge to die edge
+     - 5.184 um west, 5.400 um east, 5.130 um south and north
    * - Channel between lanes
-     - 10.152
+     - 10.152 um
+   * - Spine
+     - y = 260.010 to 309.960 um (49.95 um tall)
    * - Keep-out
-     - (115.020, 272.430) to (140.076, 297.540), over the VSS bump site at
-       (127.560, 284.985)
+     - (115.020, 272.430) to (140.076, 297.540) um, over the VSS bump site at
+       (127.560, 284.985) um
    * - Bumps
      - 120 of the 121 sites at 50 um pitch
 
@@ -184,7 +196,7 @@ Pins
 ====
 
 The signal pins of the release 1.0 abstract (``stc_cluster.lef``), by
-interface. Every pin lies within the spine band (y = 260.010 to 309.960 um) of
+interface. Every pin lies within the spine band (section "Outline") of
 its edge, on M4 or M6. The budgets are those of Port timing below, in
 ``func``; in ``shift`` every port has 3,000 ps.
 
@@ -343,8 +355,10 @@ power analysis simulates the same bench run on the netlists, so this is the
 port stream whose activity gave the power and IR figures. Its netlist runs
 printed the same cycle count, beat counts and result digest
 (``b7d8a4fec7984114``) as the RTL run that writes the file. The specification
-describes the operands (Power-virus workload). The run takes 19,068 cycles,
-takes 4,291 operand beats and returns 6,656 result beats.
+describes the operands and how the run and its tiles are timed at the ports
+(Power-virus workload). The file holds the whole run, from power-up with its 20
+reset cycles to the end of the 300-cycle wait after the last result beat:
+19,068 cycles, 4,291 operand beats taken and 6,656 result beats.
 
 The file has one line a cycle, with the fields separated by single spaces.
 Lines that start with ``#`` are comments, and the first two name the run and
@@ -481,9 +495,8 @@ spine's west half, and that site has no bump. The keep-out holds no cluster cell
 and no cluster wire or strap uses M1 to M7 inside it. The cluster's M8 and M9
 straps pass over it. The monitor and its wiring belong to the die.
 
-In the cluster frame the keep-out spans x = 115.020 to 140.076 um and
-y = 272.430 to 297.540 um, snapped to the site and row grid. It takes the ``VSS``
-site at (127.560, 284.985) um.
+Its corners and its ``VSS`` site are in the table of section "Outline",
+snapped to the site and row grid.
 
 
 Scan

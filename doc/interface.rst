@@ -246,6 +246,11 @@ is zero, or its count breaks the rule of its kind. The header beat is then
 dropped and ``op_error`` is set. Nothing reaches the lanes, and the next beat is
 parsed as a header. ``op_error`` stays high until reset.
 
+``op_error`` is high right after the edge that follows the one at which the
+operand port takes the malformed header, when no earlier beat is still queued.
+Otherwise it rises later, for example while earlier beats wait for lane
+credits, since beats are parsed in stream order.
+
 Note that the payload of a packet whose header was dropped is also parsed as
 headers. Most payload beats fail the sync check and raise ``op_error`` again,
 which has no further effect. A payload beat that happens to form a valid header

@@ -88,8 +88,10 @@ most 14.
 With the two spine stages of the RTL, R is 8 cycles for the far lanes (2, 3, 6
 and 7) and at most 7 for the near lanes (0, 1, 4 and 5), which skip one hop each
 way. Four credits therefore carry one broadcast weight beat in two cycles. The
-testbench holds lane 0 to this. A chunk's 104 beats into an idle lane 0 must
-pass within 104 x 7 / 4 = 182 cycles.
+testbench holds lane 0 to this. A chunk's 104 payload beats into an idle lane 0
+must pass within 104 x 7 / 4 = 182 cycles, counted at the operand port from the
+first to the last payload beat taken, with ``op_valid`` held high. The RTL
+takes 154 (``runs/port_figures.rst``).
 
 Lane units
 ==========
@@ -468,7 +470,9 @@ waits, and the testbench reports it.
 
 While ``res_ready`` is held low the drain stops at its credits, the DPGs wait
 at the next tile start and the operand port fills and lowers ``op_ready``.
-No data is lost.
+No data is lost, but ``op_ready`` then stays low until results are taken, so
+the host must take results while it sends. How many beats are taken before
+``op_ready`` falls is free.
 
 
 Top units
@@ -625,8 +629,8 @@ reset, and ``READY_DELAY`` = 8. What each port does around a reset, and how long
 ``rst_n`` must be held low, is given in *Turaco-STC interfaces*, section "Reset
 at the ports".
 
-``op_ready``, ``op_error`` and ``res_valid`` read the ``rst_n`` pin as well as
-their registers, which is why they fall on the first edge that samples it low.
+``op_ready``, ``op_error`` and ``res_valid`` are registers whose input takes
+``rst_n`` from the pin, so each falls at the first edge that samples it low.
 The release runs through ``stc_reset`` and the lanes as follows.
 
 .. list-table::
@@ -731,7 +735,12 @@ total loss of 2.9% stays well inside the 6.9% that the limit allows. Two entries
 fail the limit, and twelve would bring drift to 1.3%.
 
 The limit scales as 2,200 x 16 / ``PAIRS``, so the testbench holds the product of
-tile cycles and ``PAIRS`` to at most 35,200. The cycle model runs every legal
+tile cycles and ``PAIRS`` to at most 35,200. Tile cycles are the mean spacing of
+one lane's ``res_last`` beats from its second tile to its last in a
+back-to-back run, taken on the slowest lane. A single tile may take longer: at
+``PAIRS`` = 12 single spacings on the RTL reach 3,020 cycles against the scaled
+limit of 2,933, while every lane's mean stays between 2,706 and 2,869 (eight
+seeds, ``runs/port_figures.rst``). The cycle model runs every legal
 value with ``COLQ`` = 8 and three fixed seeds, with fill included and tiles back
 to back. Its figures are in cycles.
 
@@ -790,17 +799,22 @@ chunk. At ``PAIRS`` = 20 and 24 the tile is bound by fill and not by the match
 unit. The operand port alone needs 402 cycles a chunk (256 activation beats, 72
 weight beats at one in two cycles and two headers), against a chunk limit of 367
 cycles at ``PAIRS`` = 24, so that value fails with any credit setting. The model
-assumes a credit loop of ten cycles, and with the eight cycles of the RTL it
-gives 1,705 cycles at ``PAIRS`` = 20, which passes by a small margin.
+assumes a credit loop of ten cycles, and gives 1,705 cycles at ``PAIRS`` = 20
+with the eight cycles of the RTL. The RTL built with ``PAIRS`` = 20 takes 1,731
+to 1,765 cycles over eight seeds against the limit of 1,760
+(``runs/port_figures.rst``), so 20 fails.
 
 The package value is ``PAIRS`` = 12, the legal value whose lane comes nearest to
 the planned size (see Floorplan). The value 16 stays legal, and the model
 figures for the budget above are taken at 16.
 
-The sustained run on the RTL at ``PAIRS`` = 12 measures ``FIGURE tile_cycles``
-2837, a product of 34,044 against 35,200. The virus run (see Power-virus
-workload) measures each of its twelve steady tiles at 1,366 cycles against the
-1,366 that its 16,384 matched pairs give at 12 a cycle, 19,068 cycles in all.
+The sustained run's tile cycles at ``PAIRS`` = 12 are given once, in the
+README's table of targets, from the run that it names.
+
+Regular patterns merge without stalls. A dense tile, with no zero in either
+operand, takes its matched pairs divided by ``PAIRS``, within the 3% of the
+virus rule: 2,731 cycles at K = 64 and 10,923 at K = 256 on the RTL at
+``PAIRS`` = 12 (``runs/port_figures.rst``).
 
 
 Floorplan
@@ -868,11 +882,11 @@ Every value is about three times the first estimate of 25,000 instances, and
 Of the 22,592 flops at 12, 14,253 hold the double-buffered activation rows and
 the column queue in ``stc_operand``.
 
-With A the placement area, the core width is W = sqrt(A / (0.54 x 2)) and the
-core height is 2W, both rounded up to the site and row grid. A margin of
-1.08 um on every side gives the outline. The current RTL at ``PAIRS`` = 12 has
-A = 17,269 um2, so the core is 126.6 x 253.3 um (53.9%) and the lane is
-128.736 x 255.420 um. Utilization rises to about 61% after the scan swap,
+With A the placement area of the synthesized lane, the core width is
+W = sqrt(A / (0.54 x 2)) rounded up to 0.27 um, so that both W and the core
+height 2W lie on the site and row grid. A margin of 1.08 um on every side gives
+the outline. The built figures are given once, in *Turaco-STC integration
+notes*, section "Outline". Utilization rises to about 61% after the scan swap,
 placement and legalization (``runs/lane_place_first.rst``).
 
 The macros are placed as follows.
@@ -900,27 +914,31 @@ Top
 
 North row lanes (``u_lane_0`` to ``u_lane_3``, west to east) are placed R0 with
 ports facing south. South row lanes (``u_lane_4`` to ``u_lane_7``) are mirrored
-(MX) with ports facing north. The spine between the rows is 49.95 um tall and
+(MX) with ports facing north. The spine between the rows, about 50 um tall,
 holds all top cells, the operand path from the west edge eastward and the drain
 path to the east edge. The channels between lanes are plain and without cells.
 The top floorplan snaps the lane pitch, the margins and the spine to the track
-and row grid, which gives channels of 10.368 um (the limit is 12 um) and
-margins of 5.184 um (west and east) and 5.13 um (south and north). It writes
-the figures below to ``build/cluster/floorplan.rpt``.
+and row grid, and writes the figures to ``build/cluster/floorplan.rpt``, from
+which *Turaco-STC integration notes*, section "Outline", gives them.
 
-- The width is 4 x 128.736 + 3 x 10.368 + 2 x 5.184 = 556.416 um.
-- The height is 2 x 255.420 + 49.95 + 2 x 5.13 = 571.050 um.
-- The spine runs the full width from y = 260.550 to 310.500 um.
+- The lane pitch is the lane width and a channel of at least 10 um, snapped
+  up to the track grid. The channel must stay under 12 um.
+- The west and south margins are 5 um snapped to the grid, and the die width
+  and height are snapped up, so the east and north margins may be a little
+  wider.
+- The width is four lanes, three channels and two margins.
+- The height is two lanes, the spine and two margins. The spine is 50 um
+  snapped to the row grid.
+- The spine runs the full width between the two rows of lanes.
 
 The first estimate of 424 x 444 um assumed a lane of 96 x 192 um.
 
 A 25 x 25 um keep-out holds the die's voltage and thermal monitor. It sits in
 the spine's west half, off centre and over one bump site, and blocks placement
 and M1 to M7. One bump row runs along the middle of the spine, and the keep-out
-is centred on the site of that row nearest a quarter of the die width. This is
-the ``VSS`` site at (128.208, 285.525) um, and the keep-out, snapped to the site
-and row grid, spans x = 115.668 to 140.724 um and y = 272.970 to 298.080 um,
-beside lanes 0, 1, 4 and 5. The keep-out leaves about 25 um of spine height
+is centred on the site of that row nearest a quarter of the die width, a
+``VSS`` site, and is snapped to the site and row grid, beside lanes 0, 1, 4
+and 5. The keep-out leaves about 25 um of spine height
 beside it, which holds 520 M4 and 390 M6 tracks (0.048 and 0.064 um pitch).
 About 460 signal wires pass it (the operand path, the west lanes' drain words,
 scan and credits), so about half of those tracks stay free.
@@ -967,14 +985,58 @@ Stimulus
 - Both operands are therefore 75% dense, and every row meets every column in
   exactly four positions a block, half of a dense tile's.
 - The unused bytes of each compressed weight slot carry random data.
-- Thirteen tiles at K = 64 go to all lanes back to back, with no gap on the
-  operand port and ``res_ready`` held high. Above ``PAIRS`` = 16 the tiles
-  are K = 128, so that the drain stays within 60% of a tile.
+- The tiles of the table below go to all lanes back to back, with no gap on
+  the operand port and ``res_ready`` held high.
 
-The run takes 19,068 cycles at ``PAIRS`` = 12. Each steady tile must take
-within 3% of its matched pairs divided by ``PAIRS``, and all steady tiles
-together at most 0.1% more than their matched pairs divided by ``PAIRS``.
-Both rules count the matched pairs of the operands that the testbench sent,
+The run counts every cycle from power-up, its 20 reset cycles included, to the
+end of a 300-cycle wait after the last result beat, and must stay under 20,000
+cycles. A tile's time is the spacing of one lane's ``res_last`` beats, and the
+tiles from the second to the last are the steady ones. The drain of a tile must
+stay within 60% of that time. Each legal ``PAIRS`` value takes the tile count
+and K below; the last three columns are the RTL's figures
+(``runs/port_figures.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 12 20 20 24
+
+   * - PAIRS
+     - Tiles
+     - K
+     - Steady tile
+     - Longest drain
+     - Run
+   * - 12
+     - 13
+     - 64
+     - 1,366
+     - 505 (37%)
+     - 19,068
+   * - 16
+     - 13
+     - 64
+     - 1,024
+     - 505 (49%)
+     - 14,622
+   * - 20
+     - 11
+     - 128
+     - 1,639
+     - 505 (31%)
+     - 19,339
+   * - 24
+     - 13
+     - 128
+     - 1,366
+     - 505 (37%)
+     - 19,068
+
+At ``PAIRS`` = 20 a tile of K = 64 would take 820 cycles and drain in about
+62% of them, and thirteen tiles of K = 128 take 22,617 cycles.
+
+Each steady tile must take within 3% of its matched pairs divided by
+``PAIRS``, and all steady tiles together at most 0.1% more than their matched
+pairs divided by ``PAIRS``. Both rules count the matched pairs of the operands that the testbench sent,
 which for a dense tile is ``ROWS * COLS * CHUNK_K * kc``.
 
 Choice of operands

@@ -381,6 +381,16 @@ that rests on them is an estimate.
      - not read
      - 0 (639 of 3,192 windows)
      - 316,402 um2 die
+   * - ``port_figures.rst``
+     - 4261e23 (RTL 3baf568 and the K5 patch)
+     - cluster RTL, PAIRS 12 to 24
+     - bench runs for the port rules of the specification
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 ``runs/signoff.csv`` holds the main figures of the last run recorded with
 ``signoff run ... --record`` (``make signoff-lane SIGNOFF_RECORD=--record``);
