@@ -102,8 +102,12 @@ ports, described under Power-virus stimulus below.
 The SDC files in ``constraints/`` read a procedure from the sign-off installation to
 place the port delays at the mean clock arrival. The hand-off SDC is written on
 the extracted tree of each corner with that arrival resolved to a reference
-register, so it reads in any timer. It states its units (ps and fF) on its
-first line.
+register, so it reads in any timer. Each level's SDC is written from the
+database and SPEF whose netlist and SPEF the folder holds, and the cluster's
+from the lane views that it holds. ``make handoff-readback`` finds the
+register nearest the mean arrival again on the shipped netlist and SPEF, and
+fails if it is not the SDC's reference register. The SDC states its units (ps
+and fF) on its first line.
 
 Every IR and power file rests on the typical-only macro views and the fixed
 macro power, and the manifest marks it as an estimate. The Liberty arcs through
