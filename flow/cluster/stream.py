@@ -55,4 +55,7 @@ if missing:
     raise RuntimeError("cells without a layout: " + ", ".join(missing))
 print(f"stream: {len(list(top.called_cells()))} cells below {top.name}, empty: {', '.join(empty)}")
 
-layout.write(gds_file)
+# No time stamp, so that the same DEF always gives the same GDS.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)

@@ -62,4 +62,7 @@ for metal, number in [("M4", 40), ("M5", 50), ("M6", 60)]:
     top.shapes(drawing).insert(shapes)
 print(f"stream: {copied} port shapes copied to the drawing datatype")
 
-layout.write(gds_file)
+# No time stamp, so that the same DEF always gives the same GDS.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(gds_file, options)
