@@ -251,6 +251,6 @@ Failed or not run
 - An earlier clean run of 4261e23 passed its first three phases with the same
   lane figures, and its machine stopped in the fourth phase; its lane phase
   took 42.92 GiB at ``-j 8``.
-- CI has not run on a clone of these commits.
+- CI passed 9 of 9 steps on a fresh clone of d2715c8, after this run.
 - Every slack, power and IR figure rests on the typical-only macro views and
   is an estimate.
