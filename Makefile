@@ -65,7 +65,14 @@ build/synth/pairs_%/counts.txt: $(call hashes,build/synth/pairs_%/synth.v flow/l
 build/synth/pairs.txt: $(foreach pairs,$(SWEEP_PAIRS),build/synth/pairs_$(pairs)/counts.txt)
 	cat $^ > $@
 
+# A missing intermediate file, such as the stamp of a file that only a pattern
+# rule names, makes GNU make 4.4 rebuild its whole chain: no file here is
+# intermediate, and none is deleted.
+ifneq ($(filter notintermediate,$(.FEATURES)),)
+.NOTINTERMEDIATE:
+else
 .SECONDARY:
+endif
 
 synth-lane: build/lane/synth.v
 synth-cluster: build/cluster/synth.v
