@@ -245,8 +245,8 @@ Failed or not run
   folder.
 - ``make handoff`` and ``make handoff-readback`` were not run on this build:
   its lane GDS is not the one that the lane's run judged. The readback's
-  reference-register check has run only on the build of the previous
-  session (above).
+  reference-register check has run only on the uncommitted build of
+  4261e23 (above).
 - The release runs were not run.
 - An earlier clean run of 4261e23 passed its first three phases with the same
   lane figures, and its machine stopped in the fourth phase; its lane phase
