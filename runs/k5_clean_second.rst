@@ -116,6 +116,31 @@ netlist simulator of the lane. A job count low enough that no three
 compilers meet is the mend that we can justify; ``-j 6`` kept the peak of
 ``-j 8``, so fewer than six are needed.
 
+Lane run again at -j 4
+----------------------
+
+To see which processes meet at the peak, we ran the lane's whole run again on
+the same build after the third phase, under the step runner, at ``-j 4``
+(``make signoff-lane SIGNOFF_JOBS=4 SIGNOFF_RECORD=--record``), with a
+sampler of our own, outside the project, that wrote the machine's used
+memory and its six largest processes with their folders every 5 s. The
+sign-off command's own process held 9.2 GB throughout, and each simulator
+build came as a translator of up to 10.3 GB followed by a compiler of up to
+16.4 GB. The highest sample, 36 minutes in::
+
+  19:07:49 used 36.06 15.8 .../stc_lane_k5/mutants/bench1/obj :: cc1plus | 10.3 :: verilator_bin | 9.2 :: signoff
+
+No sample held two compilers over 5 GB at once, and ``coverage`` passed::
+
+  PASS  coverage     3 of 3 items passed, 5276 s
+
+At ``-j 8`` two such compilers beside the command's own 9.2 GB and another
+translator need about 51 GB, more than the machine has, which agrees with
+the kill above. The run had reached ``routing`` (7,062 s, every check so far
+passed) when this record was written, with ``gatesim``, ``mutants``, ``drc``
+and the constraint checks still to come; ``make signoff`` keeps
+``SIGNOFF_LANE_JOBS=8`` until a whole run at the lower count has ended.
+
 Memory
 ------
 
@@ -168,7 +193,8 @@ Failed or not run
 
 - The lane's run failed ``coverage``: its simulator build was killed for
   memory. The clean ``make signoff`` of the K5 build therefore does not
-  pass, and the lane of this build is not signed off.
+  pass. The run again at ``-j 4`` is not part of ``make signoff`` and had
+  not ended when this record was written.
 - We stopped the build after the third phase. The top's run, the IR maps
   and the top's drop with the lanes' currents did not run: the top's
   ``levels`` needs a lane run that says PASS.
