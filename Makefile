@@ -164,16 +164,17 @@ signoff-cluster: $(K5_DESIGNS)
 # No phase may use more than 85% of the machine's 47.2 GiB (48.3 GB). Both
 # whole runs and both sustained power runs build netlist simulators, and no two
 # of them share a phase. Measured machine peaks:
-#   signoff-lane       42.9 GiB at -j 8 (clean run of 4261e23) and 43.0 GiB
-#                      at -j 6 (clean run of d2921a0), alone, 9.0% free; the
-#                      job count does not lower it, and the miss stands in
-#                      signoff/pending
+#   signoff-lane       42.9 GiB at -j 8 (clean run of 4261e23), 43.0 GiB at
+#                      -j 6 (d2921a0), and the whole 47.2 GiB at -j 8 in the
+#                      clean run of e211f6b, where the kernel killed a
+#                      simulator compiler; 36.1 GiB at -j 4 on that build,
+#                      where no two compilers of 16 GB met (9,374 s)
 #   signoff-cluster    36.7 GiB at -j 10, with the own checks of phase 3 beside
 #                      it for its last half (runs/k5_signoff.rst)
 # Phase 3 is assumed at 30 GB: the sustained run's 12 GB with the clock tree
 # check's four sessions of 4 GB. The reset and virus checks follow the lane's
 # layout, which makes the patched RTL copies that they read.
-SIGNOFF_LANE_JOBS ?= 8
+SIGNOFF_LANE_JOBS ?= 4
 SIGNOFF_CLUSTER_JOBS ?= 10
 SIGNOFF_PHASES := \
   lane-layout+check-reset-x+check-virus-replay,synth-cluster \

@@ -136,10 +136,20 @@ No sample held two compilers over 5 GB at once, and ``coverage`` passed::
 
 At ``-j 8`` two such compilers beside the command's own 9.2 GB and another
 translator need about 51 GB, more than the machine has, which agrees with
-the kill above. The run had reached ``routing`` (7,062 s, every check so far
-passed) when this record was written, with ``gatesim``, ``mutants``, ``drc``
-and the constraint checks still to come; ``make signoff`` keeps
-``SIGNOFF_LANE_JOBS=8`` until a whole run at the lower count has ended.
+the kill above. The run passed every check in 9,374 s, against 6,131 s at
+``-j 8``::
+
+  PASS  gatesim      24 of 24 items passed, 9049 s
+  PASS  mutants      2 of 2 items passed, 9349 s
+  PASS  goals        5 of 5 items passed, 0 s
+  SIGNOFF PASS stc_lane_k5: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The step runner gave a machine peak of 36.14 GiB, 76.6% of the machine,
+under the 85% bar, with a largest process of 21.06 GiB. ``make signoff``
+now runs the lane's whole run at ``SIGNOFF_LANE_JOBS=4``, which lengthens
+its second phase by about 54 minutes on this machine. No clean ``make
+signoff`` has yet run at that count. This lane run is not part of a clean
+``make signoff`` and signs off nothing that the top can count until one is.
 
 Memory
 ------
@@ -174,7 +184,7 @@ Before and after
      - 447 s
    * - Lane sign-off
      - SIGNOFF PASS, 29 checks, 42.96 GiB at -j 6
-     - SIGNOFF FAIL on ``coverage``, 47.20 GiB at -j 8
+     - SIGNOFF FAIL on ``coverage``, 47.20 GiB at -j 8; run again at -j 4, SIGNOFF PASS, 29 checks, 36.14 GiB
    * - Lane setup at SS, hold at FF, power, cells added
      - +49.87 ps, +9.53 ps, 62.46 mW, 90
      - +49.87 ps, +9.53 ps, 62.46 mW, 90
@@ -193,8 +203,8 @@ Failed or not run
 
 - The lane's run failed ``coverage``: its simulator build was killed for
   memory. The clean ``make signoff`` of the K5 build therefore does not
-  pass. The run again at ``-j 4`` is not part of ``make signoff`` and had
-  not ended when this record was written.
+  pass. The run again at ``-j 4`` passed, but it is not part of a clean
+  ``make signoff``, and the top's run did not follow it.
 - We stopped the build after the third phase. The top's run, the IR maps
   and the top's drop with the lanes' currents did not run: the top's
   ``levels`` needs a lane run that says PASS.
