@@ -7,7 +7,8 @@ SIGNOFF_RECORD=--record``. The design, the K5 ECO and the three mends of
 the first clean run (``runs/k5_clean.rst``) are unchanged; two build fixes
 follow that run, the GDS stream without time stamps (24ab7cd) and the one
 below. Every slack, power and IR figure rests on the typical-only macro
-views and is an estimate.
+views and is an estimate. The lane's job count of ``make signoff`` changed
+to 4 after this run (c9f6ecc, below).
 
 The lane was built once and its GDS kept the digest that the lane's run
 judged, but that run failed ``coverage`` when the machine ran out of memory,
@@ -38,8 +39,9 @@ never writes::
   Considering target file 'build/stamps/build/lane/k5/final.gds.sha256'.
    File 'build/stamps/build/lane/k5/final.gds.sha256' does not exist.
 
-GNU make 4.4 takes such a file as intermediate and judged the whole chain
-under it against a target that does not exist yet. The Makefile had
+GNU make 4.4 takes such a file as intermediate; we take it that it then
+judged the whole chain under it against the report that did not exist yet,
+though the probe shows only the effect. The Makefile had
 ``.SECONDARY:``, which keeps intermediate files but leaves them intermediate.
 It now declares ``.NOTINTERMEDIATE:`` where make knows it (e211f6b). On the
 same first-phase build the probe then ran only the side-output tests and
@@ -87,7 +89,10 @@ side-output tests, and ``cluster-layout`` went on to the top's flow
 The lane GDS kept the digest that the lane's run judged, ``00c8f5d8...``,
 the same as two streams of the ECO DEF gave at 24ab7cd. The final DEFs of
 the release-1.0 lane and of the ECO are again ``307ff5e1...`` and
-``f261f8f8...``.
+``f261f8f8...``. Since the lane's layout is byte for byte that of d2921a0,
+we drew no new picture: ``pictures/lane_eco_k5_release_1_1.png``
+(``runs/k5_clean.rst``) shows this build's ECO. The top's layout was built
+in the third phase but not judged, and its picture of release 1.0 stands.
 
 Lane run killed for memory
 --------------------------
@@ -133,6 +138,8 @@ build came as a translator of up to 10.3 GB followed by a compiler of up to
 No sample held two compilers over 5 GB at once, and ``coverage`` passed::
 
   PASS  coverage     3 of 3 items passed, 5276 s
+          note: lines: 100.0% by the design's own bench alone, which is what binds at a release
+          note: branches: 100.0% by the design's own bench alone, which is what binds at a release
 
 At ``-j 8`` two such compilers beside the command's own 9.2 GB and another
 translator need about 51 GB, more than the machine has, which agrees with
@@ -213,5 +220,8 @@ Failed or not run
   uncommitted build of 4261e23 (``runs/k5_clean.rst``).
 - The cause of the third phase's rebuild rests on the probe above; a small
   makefile of the same shape did not reproduce it.
+- CI passed 9 of 9 steps on a fresh clone of c9f6ecc with an empty
+  ``HOME`` (``signoff-lane`` 1,219 s, ``signoff-cluster`` 912 s); it runs no
+  whole sign-off and no layout past placement.
 - Every slack, power and IR figure rests on the typical-only macro views and
   is an estimate.
