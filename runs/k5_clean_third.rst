@@ -9,7 +9,7 @@ count in ``make signoff`` changed, from 8 to 4 (c9f6ecc). Every slack,
 power and IR figure rests on the typical-only macro views and is an
 estimate.
 
-This record is written as the build goes. The first two phases have run.
+This record is written as the build goes. The first three phases have run.
 
 Lane
 ----
@@ -39,13 +39,50 @@ the final DEFs of the release-1.0 lane and of the ECO ``307ff5e1...`` and
 ``f261f8f8...``, so the layout is byte for byte that of d2921a0 and the
 picture of ``runs/k5_clean.rst`` stands.
 
+Own checks
+----------
+
+The third phase ran the top's layout, the lane's sustained power run and
+the own checks beside each other. Neither stream built the lane again, and
+the lane GDS kept the digest that the lane's run judged::
+
+  cluster-layout           PASS   209 s
+  check-slvt               PASS     5 s
+  check-floorplan-lane     PASS     1 s
+  check-floorplan-cluster  PASS     3 s
+  check-clock-tree         PASS     7 s
+  check-flat-timing        PASS   122 s
+  check-scan-lane          PASS    11 s
+  check-scan-cluster       PASS    13 s
+  check-grid-drc           PASS   589 s
+  ir-sustained-lane        PASS  1880 s  SIGNOFF PARTIAL stc_lane_k5 (not signed off): 3 passed; ...
+
+Every figure is that of the two earlier clean runs. Flat timing finds all
+104 macros at 0.90/1.10 in each of its four sessions::
+
+  flat_timing func slow: 104 macros, 0 not derated 0.90/1.10
+  flat_timing func slow: setup 38.62 ps (TNS 0.00 ps)
+  flat_timing func slow: hold 12.16 ps (TNS 0.00 ps)
+  flat_timing func fast: hold 7.93 ps (TNS 0.00 ps)
+
+The clock tree gives a register skew of 20.0 and 17.6 ps at the lane and
+14.2 and 17.5 ps at the top (SS and FF), the lane pins within 7.1 ps of the
+top mean at SS; the SLVT share is 6.1% and 5.2%; 15 lane chains and 125
+cluster chains shift; and the floorplan rules pass, 13 and 23. The lane's
+sustained run draws 64.06 mW with a drop of 0.368%.
+
 Memory
 ------
 
 Each phase's machine peak, from ``make signoff``'s own sampler::
 
   phase 1   2.52 GiB
-  phase 2  38.06 GiB   signoff-lane at -j 4, step peak 37.77 GiB, largest process 21.06 GiB
+  phase 2  38.06 GiB   signoff-lane at -j 4, 37.13 GiB, largest process 21.06 GiB
+  phase 3  21.24 GiB   ir-sustained-lane 19.10 GiB (largest process 10.27 GiB), check-flat-timing 7.29 GiB
+
+The phase's sampler and the steps' sample the machine at different
+moments; the highest machine figure of the third phase, 21.59 GiB, is that
+of ``check-flat-timing``'s runner.
 
 The lane's phase stayed under the 85% bar (40.1 GiB of 47.2), where it
 took the whole machine at ``-j 8`` in the clean run of e211f6b. It took
