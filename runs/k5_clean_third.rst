@@ -9,7 +9,7 @@ count in ``make signoff`` changed, from 8 to 4 (c9f6ecc). Every slack,
 power and IR figure rests on the typical-only macro views and is an
 estimate.
 
-This record is written as the build goes. The first three phases have run.
+This record is written as the build goes. The first four phases have run.
 
 Lane
 ----
@@ -71,6 +71,29 @@ top mean at SS; the SLVT share is 6.1% and 5.2%; 15 lane chains and 125
 cluster chains shift; and the floorplan rules pass, 13 and 23. The lane's
 sustained run draws 64.06 mW with a drop of 0.368%.
 
+Top
+---
+
+The fourth phase ran the top's whole sign-off at ``-j 10``. It read the
+lane GDS that the lane's run had judged, and ``levels`` passed::
+
+  PASS  mutants      2 of 2 items passed, 1427 s
+  PASS  drc          3 of 3 items passed, 2626 s
+          note: the deck ran on 639 of the die's 3192 windows; --seed draws others
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  SIGNOFF PASS stc_cluster: 30 passed; not applicable: frozen, antenna, faults, record
+
+With the lanes' power counted (62.46 mW each, from the lane's run), the top
+draws 516.06 mW under the power virus and its drop is 1.258%, under the
+1.8% of the top. Setup is +44.05 ps at SS, hold +9.50 ps at SS and +5.99 ps
+at FF, in both modes. The mutants check catches 28 of 30 and 18 of 20
+control mutants, and lines and branches are covered to 100%. The slack,
+mutant and coverage figures equal those of the top's run in the clean run
+of d2921a0 (``runs/k5_clean.rst``), which left out the lanes' power after
+``levels`` failed; the power and drop are those of the top's run at 7e42c72
+with the released lane, 516.05 mW and 1.258% (``runs/k5_signoff.rst``).
+
 Memory
 ------
 
@@ -83,6 +106,10 @@ Each phase's machine peak, from ``make signoff``'s own sampler::
 The phase's sampler and the steps' sample the machine at different
 moments; the highest machine figure of the third phase, 21.59 GiB, is that
 of ``check-flat-timing``'s runner.
+
+::
+
+  phase 4  36.32 GiB   signoff-cluster at -j 10, largest process 12.68 GiB
 
 The lane's phase stayed under the 85% bar (40.1 GiB of 47.2), where it
 took the whole machine at ``-j 8`` in the clean run of e211f6b. It took
