@@ -308,7 +308,7 @@ the bumps to the lanes' supply pins. The lanes use 0.6% more inside, so the
 cluster as a whole stays within 2.4%, which is 3% at 1.25 times power-virus
 power. The die's own drop above the bumps is not part of this budget.
 
-The figures below are those of the release 1.0 build (``runs/release_1_0.rst``),
+The figures below are those of the release 1.1 build (``runs/k5_clean_third.rst``),
 at TT, with each lane counted at its own run's power. The sustained workload
 draws 2.5 to 2.6% more than the power virus, so IR is judged at both.
 
@@ -322,22 +322,22 @@ draws 2.5 to 2.6% more than the power virus, so IR is judged at both.
      - ``VSS`` drop
      - Limit
    * - Lane, power virus
-     - 62.45 mW
+     - 62.46 mW
      - 0.369%
      - 0.313%
      - 0.6%
    * - Lane, sustained
-     - 64.05 mW
+     - 64.06 mW
      - 0.368%
      - 0.313%
      - 0.6%
    * - Cluster, power virus
-     - 516.00 mW
-     - 1.232%
+     - 516.06 mW
+     - 1.233%
      - 1.258%
      - 1.8%
    * - Cluster, sustained
-     - 529.03 mW
+     - 529.10 mW
      - 1.263%
      - 1.289%
      - 1.8%
@@ -345,7 +345,7 @@ draws 2.5 to 2.6% more than the power virus, so IR is judged at both.
 Of a lane's power, 36.5 mW is the fixed macro power. The cluster's worst
 points lie on the centre line of the third lane column, over ``u_lane_2``
 (``VDD``) and ``u_lane_6`` (``VSS``). ``make check-ir-top``, which spreads each
-lane's current over its pin shapes, gives 0.864% and 1.175% at the virus
+lane's current over its pin shapes, gives 0.864% and 1.176% at the virus
 power. All power and IR figures are estimates on typical-only macro views.
 
 
@@ -553,11 +553,10 @@ Known limits
   configuration inside a tile and another before the next tile starts, or one
   between tiles and another inside the next tile's first chunk. With release
   1.0 the die must send configuration packets between tiles only, one between
-  two tiles. Release 1.1 removes the limit (*Turaco-STC ECO flow notes*); it
-  is not yet signed off.
+  two tiles. Release 1.1 removes the limit (*Turaco-STC ECO flow notes*).
 - The power-virus stimulus draws 2.6% less than the sustained workload, so the
-  die's IR budget should take the sustained power as the worst: 64.05 mW a
-  lane and 529.03 mW for the cluster on the release 1.0 build.
+  die's IR budget should take the sustained power as the worst: 64.06 mW a
+  lane and 529.10 mW for the cluster on the release 1.1 build.
 - The macros' views are typical-only, so every slack through a macro and every
   power and IR figure is an estimate.
 
@@ -567,10 +566,14 @@ Open items
 The RTL is frozen at 3baf568. Release 1.0 is commit 85de78a: from a clean
 checkout of it, ``make signoff`` gives SIGNOFF PASS at both levels with every
 own check passing, the sign-off command's release runs pass at both levels,
-and ``make handoff`` writes the views above (``runs/release_1_0.rst``). The
-items below are open, and the misses among them stand in
-``signoff/pending``.
+and ``make handoff`` writes the views above (``runs/release_1_0.rst``).
+Release 1.1 is commit d9aadac, the release-1.0 lane with the K5 ECO: from a
+clean checkout of it, ``make signoff`` gives SIGNOFF PASS at both levels
+with every own check passing, and ``make handoff`` and ``make
+handoff-readback`` pass (``runs/k5_clean_third.rst``). The items below are
+open, and the misses among them stand in ``signoff/pending``.
 
+- The sign-off command's release runs have not run on release 1.1.
 - Lane mutants 90 and 96, which change no output for any allowed input.
-- The configuration sequence above.
+- The configuration sequence above, with release 1.0.
 - The power virus is not the highest-power workload, as above.

@@ -421,6 +421,26 @@ that rests on them is an estimate.
      - not read
      - 0 (68 of 338 windows)
      - 15,987 um2 cells
+   * - ``k5_clean_third.rst``
+     - d9aadac (RTL 3baf568 and the K5 patch), clean checkout
+     - lane
+     - GDS, whole sign-off in ``stc_lane_k5``, SIGNOFF PASS
+     - +49.9
+     - 0.0
+     - +9.5 (FF)
+     - not read
+     - 0 (68 of 338 windows)
+     - 15,987 um2 cells
+   * - ``k5_clean_third.rst``
+     - d9aadac (RTL 3baf568 and the K5 patch), clean checkout
+     - cluster
+     - GDS, whole sign-off, SIGNOFF PASS, hand-off and readback
+     - +44.1
+     - 0.0
+     - +6.0 (FF)
+     - not read
+     - 0 (639 of 3,192 windows)
+     - 316,402 um2 die
 
 ``runs/signoff.csv`` holds the main figures of the last run recorded with
 ``signoff run ... --record`` (``make signoff-lane SIGNOFF_RECORD=--record``);

@@ -9,7 +9,9 @@ count in ``make signoff`` changed, from 8 to 4 (c9f6ecc). Every slack,
 power and IR figure rests on the typical-only macro views and is an
 estimate.
 
-This record is written as the build goes. The first four phases have run.
+All 18 steps passed in 3 hours 26 minutes, with SIGNOFF PASS at both
+levels, and ``make handoff`` and ``make handoff-readback`` then passed on
+the same build in 94 s. This is the build of release 1.1.
 
 Lane
 ----
@@ -94,25 +96,143 @@ of d2921a0 (``runs/k5_clean.rst``), which left out the lanes' power after
 ``levels`` failed; the power and drop are those of the top's run at 7e42c72
 with the released lane, 516.05 mW and 1.258% (``runs/k5_signoff.rst``).
 
+IR maps
+-------
+
+The fifth phase drew the drop maps of both workloads at both levels, now
+with the lanes' power counted at the top in both, and judged the top's drop
+with each lane's current spread over its pins::
+
+  check-ir-top             PASS     7 s
+  check-ir-maps            PASS   719 s  SIGNOFF PARTIAL stc_cluster (not signed off): 2 passed; ...
+
+  ir maps: cluster virus: each stc_lane counts 62.46 mW, its virus run gave 62.46 mW
+  ir maps: cluster sustained: each stc_lane counts 64.06 mW, its sustained run gave 64.06 mW
+  ir maps: cluster VDD virus: worst drop 1.233% (8.63 mV) at (346.8, 436.1) um against 1.8%, pass
+  ir maps: cluster VSS sustained: worst drop 1.289% (9.02 mV) at (346.8, 134.2) um against 1.8%, pass
+  PASS VDD: 0.864% (6.05 mV) at lane_pad_2_1_2 (348.408, 304.020), 739241 pins, limit 1.8%
+  PASS VSS: 1.176% (8.23 mV) at register_delay_1 (265.950, 279.450), 739241 pins, limit 1.8%
+
+The sustained workload draws 529.10 mW at the top against 516.06 mW for
+the virus, 2.5% more, and 64.06 against 62.46 mW at the lane. The eight
+maps, drawn by ``checks/ir_maps/ir_maps.py`` in ``make check-ir-maps``, are
+``pictures/ir_maps_release_1_1.png``; they differ from those of release 1.0
+by at most 0.001 points.
+
+.. image:: pictures/ir_maps_release_1_1.png
+   :width: 440
+   :alt: Drop maps of VDD and VSS at both levels for the virus and sustained workloads, release 1.1
+
+We drew the top's routed picture again from this build's final DEF with the
+flow's picture script; the file equals ``pictures/cluster_final.png`` of
+release 1.0 byte for byte, so it stands.
+
+Hand-off
+--------
+
+``make handoff`` wrote the twelve SDC files from the database, SPEF and
+lane views that ship beside them (``build/lane/k5/final.odb`` and
+``final.spef`` for the lane, the top's with ``build/lane/k5/views``), the
+top's three timing views, and the 42 files with their manifest::
+
+  handoff: build/signoff/stc_lane_k5: PASS, read this build's layout
+  handoff: build/signoff/stc_cluster: PASS, read this build's layout
+  handoff: 42 files, 1102.4 MB, commit d9aadace3a56cb9aa7c45b5151acd24878a74dc0-dirty, in build/handoff
+
+The manifest names the commit as changed because the sign-off runs'
+``--record`` had rewritten ``runs/signoff.csv`` in the clone; no other file
+differed. The lane's SDCs carry the macro derate, which the timer writes
+against the three macro cells::
+
+  set_timing_derate -cell_delay -early 0.900 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
+  set_timing_derate -cell_delay -late 1.100 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
+
+``make handoff-readback`` opened every file and timed every SDC on the
+shipped netlist and SPEF. For each of the twelve it recomputed every
+register's clock arrival and found the SDC's reference register again::
+
+  readback: stc_lane func slow: reference u_lane_in.spn_credit$_DFF_P_/CLK at 380.340 ps, mean 380.340 ps over 22607 registers; recomputed u_lane_in.spn_credit$_DFF_P_/CLK at 380.340 ps
+  readback: stc_lane func slow: setup 44.4 ps (TNS 0.0), hold 28.4 ps, 443351 instances
+  readback: stc_cluster func fast: setup 254.0 ps (TNS 0.0), hold 7.9 ps, 739241 instances
+  readback: abstracts and timing views PASS
+  readback: manifest, Liberty headers, GDS and netlists PASS
+
+On the uncommitted build of 4261e23 the lane's func SS SDC written from the
+release-1.0 database named ``u_operand.row_first[6]$_DFFE_PP_/CLK`` at
+380.165 ps, and the readback failed on it (``runs/k5_clean.rst``); written
+from the ECO's database it names ``u_lane_in.spn_credit`` at 380.340 ps.
+
 Memory
 ------
 
-Each phase's machine peak, from ``make signoff``'s own sampler::
+Each phase's machine peak, from ``make signoff``'s own sampler, with the
+peak resident set of the largest steps::
 
-  phase 1   2.52 GiB
-  phase 2  38.06 GiB   signoff-lane at -j 4, 37.13 GiB, largest process 21.06 GiB
-  phase 3  21.24 GiB   ir-sustained-lane 19.10 GiB (largest process 10.27 GiB), check-flat-timing 7.29 GiB
+  phase 1   2.52 GiB   lane-layout 2.26 GiB
+  phase 2  38.06 GiB   signoff-lane at -j 4 37.13 GiB, largest process 21.06 GiB
+  phase 3  21.23 GiB   ir-sustained-lane 19.10 GiB, check-flat-timing 7.29 GiB
+  phase 4  36.32 GiB   signoff-cluster at -j 10 35.67 GiB, largest process 12.68 GiB
+  phase 5  11.66 GiB   check-ir-maps 10.92 GiB
 
-The phase's sampler and the steps' sample the machine at different
-moments; the highest machine figure of the third phase, 21.59 GiB, is that
-of ``check-flat-timing``'s runner.
-
-::
-
-  phase 4  36.32 GiB   signoff-cluster at -j 10, largest process 12.68 GiB
+The phase's sampler and the steps' sample the machine at different moments;
+the highest machine figure of the third phase, 21.59 GiB, is that of
+``check-flat-timing``'s runner.
 
 The lane's phase stayed under the 85% bar (40.1 GiB of 47.2), where it
 took the whole machine at ``-j 8`` in the clean run of e211f6b. It took
 6,800 s, against 6,131 s at ``-j 8`` in the clean run of e211f6b and 9,374 s
 at ``-j 4`` in the run again on that build; we did not look for the cause of
 the gap between the two runs at ``-j 4``.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - e211f6b, clean run
+     - d9aadac, clean run
+   * - Steps passed
+     - 14 of 15 run, stopped after the third phase
+     - 18 of 18
+   * - Lane sign-off
+     - SIGNOFF FAIL on ``coverage``, killed for memory at -j 8
+     - SIGNOFF PASS, 29 checks, at -j 4
+   * - Top sign-off
+     - not run
+     - SIGNOFF PASS, 30 checks, ``levels`` among them
+   * - Lane phase, machine peak and time
+     - 47.20 GiB, 6,131 s
+     - 38.06 GiB, 6,800 s
+   * - Lane setup at SS, hold at FF, power, cells added
+     - +49.87 ps, +9.53 ps, 62.46 mW, 90
+     - the same
+   * - Top setup at SS, hold at FF, virus power, drop
+     - not run
+     - +44.05 ps, +5.99 ps, 516.06 mW, 1.258%
+   * - IR maps
+     - not run
+     - eight drawn, all pass
+   * - Hand-off and readback
+     - not run
+     - 42 files, 12 reference registers found again
+   * - Whole ``make signoff``
+     - stopped after 3 of 5 phases
+     - 3 hours 26 minutes
+
+Failed or not run
+-----------------
+
+- Nothing failed.
+- The sign-off command's release runs (``make signoff-release-lane`` and
+  ``make signoff-release-cluster``) did not run on this build; the lane's
+  run states the figures that bind at a release, and all pass.
+- The top's minimum-period item at SS passes by 0.004 ps on every lane
+  clock pin: the lane's slow timing view states a minimum period of
+  908.996 ps against the 909 ps period, in the release-1.0 views and the
+  K5 views alike, while the lane's own setup slack at SS is +49.9 ps. We did
+  not trace which path the view's writer takes that figure from.
+- Every slack, power and IR figure rests on the typical-only macro views and
+  is an estimate.

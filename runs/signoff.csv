@@ -8,7 +8,7 @@ stc_cluster,excepted_endpoints,250
 stc_cluster,exceptions,3
 stc_cluster,hold_slack_ns,0.005994
 stc_cluster,period_ns,0.909
-stc_cluster,power_mw,516.003
+stc_cluster,power_mw,516.059
 stc_cluster,setup_slack_ns,0.044053
 stc_cluster,synth_cells,18604
 stc_cluster,tile_pair_cycles,34056
@@ -30,15 +30,15 @@ stc_lane,timed_endpoints,93390
 stc_lane,wire_length_um,716198
 stc_lane_k5,bench_pairs,12
 stc_lane_k5,bench_tile_cycles,2838
-stc_lane_k5,cell_area_um2,15988
+stc_lane_k5,cell_area_um2,15986.9
 stc_lane_k5,core_area_um2,31933.7
 stc_lane_k5,die_area_um2,32757.2
 stc_lane_k5,excepted_endpoints,0
 stc_lane_k5,exceptions,1
-stc_lane_k5,hold_slack_ns,0.009314
+stc_lane_k5,hold_slack_ns,0.009533
 stc_lane_k5,period_ns,0.909
-stc_lane_k5,power_mw,62.4598
+stc_lane_k5,power_mw,62.4612
 stc_lane_k5,setup_slack_ns,0.04987
 stc_lane_k5,synth_cells,71208
 stc_lane_k5,timed_endpoints,93398
-stc_lane_k5,wire_length_um,716950
+stc_lane_k5,wire_length_um,717612
