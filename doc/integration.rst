@@ -573,7 +573,8 @@ with every own check passing, and ``make handoff`` and ``make
 handoff-readback`` pass (``runs/k5_clean_third.rst``). The items below are
 open, and the misses among them stand in ``signoff/pending``.
 
-- The sign-off command's release runs have not run on release 1.1.
+- The sign-off command's release run of the top has not run on release
+  1.1; that of the lane passes.
 - Lane mutants 90 and 96, which change no output for any allowed input.
 - The configuration sequence above, with release 1.0.
 - The power virus is not the highest-power workload, as above.

@@ -11,7 +11,8 @@ estimate.
 
 All 18 steps passed in 3 hours 26 minutes, with SIGNOFF PASS at both
 levels, and ``make handoff`` and ``make handoff-readback`` then passed on
-the same build in 94 s. This is the build of release 1.1.
+the same build in 94 s. This is the build of release 1.1. The sign-off
+command's release run of the lane followed on the same build.
 
 Lane
 ----
@@ -162,6 +163,24 @@ release-1.0 database named ``u_operand.row_first[6]$_DFFE_PP_/CLK`` at
 380.165 ps, and the readback failed on it (``runs/k5_clean.rst``); written
 from the ECO's database it names ``u_lane_in.spn_credit`` at 380.340 ps.
 
+Release run of the lane
+-----------------------
+
+After the hand-off we ran ``make signoff-release-lane`` under the step
+runner at ``-j 4``, with the output in ``build/release/stc_lane_k5``. The
+release run counts the design's own bench alone, so the lane bench's
+``lastword`` run leaves mutant 109 uncaught, and its ``record`` check
+compares the figures with those that this build's lane run wrote::
+
+  PASS  coverage     3 of 3 items passed, 2406 s
+  PASS  mutants      2 of 2 items passed, 4517 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS stc_lane_k5: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Lines and branches are 100% covered, and 29 of 30 and 17 of 20 control
+mutants are caught, against bars of 85% and 70%. The run took 4,529 s with
+a machine peak of 37.14 GiB.
+
 Memory
 ------
 
@@ -226,9 +245,8 @@ Failed or not run
 -----------------
 
 - Nothing failed.
-- The sign-off command's release runs (``make signoff-release-lane`` and
-  ``make signoff-release-cluster``) did not run on this build; the lane's
-  run states the figures that bind at a release, and all pass.
+- The sign-off command's release run of the top (``make
+  signoff-release-cluster``) had not run when this record was written.
 - The top's minimum-period item at SS passes by 0.004 ps on every lane
   clock pin: the lane's slow timing view states a minimum period of
   908.996 ps against the 909 ps period, in the release-1.0 views and the
