@@ -569,12 +569,11 @@ own check passing, the sign-off command's release runs pass at both levels,
 and ``make handoff`` writes the views above (``runs/release_1_0.rst``).
 Release 1.1 is commit d9aadac, the release-1.0 lane with the K5 ECO: from a
 clean checkout of it, ``make signoff`` gives SIGNOFF PASS at both levels
-with every own check passing, and ``make handoff`` and ``make
-handoff-readback`` pass (``runs/k5_clean_third.rst``). The items below are
-open, and the misses among them stand in ``signoff/pending``.
+with every own check passing, the sign-off command's release runs pass at
+both levels, and ``make handoff`` and ``make handoff-readback`` pass
+(``runs/k5_clean_third.rst``). The items below are open, and the misses
+among them stand in ``signoff/pending``.
 
-- The sign-off command's release run of the top has not run on release
-  1.1; that of the lane passes.
 - Lane mutants 90 and 96, which change no output for any allowed input.
 - The configuration sequence above, with release 1.0.
 - The power virus is not the highest-power workload, as above.

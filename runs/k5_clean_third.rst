@@ -12,7 +12,8 @@ estimate.
 All 18 steps passed in 3 hours 26 minutes, with SIGNOFF PASS at both
 levels, and ``make handoff`` and ``make handoff-readback`` then passed on
 the same build in 94 s. This is the build of release 1.1. The sign-off
-command's release run of the lane followed on the same build.
+command's release runs of both levels followed on the same build and gave
+SIGNOFF PASS.
 
 Lane
 ----
@@ -163,8 +164,8 @@ release-1.0 database named ``u_operand.row_first[6]$_DFFE_PP_/CLK`` at
 380.165 ps, and the readback failed on it (``runs/k5_clean.rst``); written
 from the ECO's database it names ``u_lane_in.spn_credit`` at 380.340 ps.
 
-Release run of the lane
------------------------
+Release runs
+------------
 
 After the hand-off we ran ``make signoff-release-lane`` under the step
 runner at ``-j 4``, with the output in ``build/release/stc_lane_k5``. The
@@ -180,6 +181,17 @@ compares the figures with those that this build's lane run wrote::
 Lines and branches are 100% covered, and 29 of 30 and 17 of 20 control
 mutants are caught, against bars of 85% and 70%. The run took 4,529 s with
 a machine peak of 37.14 GiB.
+
+Then ``make signoff-release-cluster`` at ``-j 10``, in
+``build/release/stc_cluster``, with the same figures as the top's run::
+
+  PASS  mutants      2 of 2 items passed, 1485 s
+  PASS  drc          3 of 3 items passed, 3021 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS stc_cluster: 31 passed; not applicable: frozen, antenna, faults
+
+It took 3,028 s with a machine peak of 39.20 GiB, under the 85% bar.
 
 Memory
 ------
@@ -245,8 +257,9 @@ Failed or not run
 -----------------
 
 - Nothing failed.
-- The sign-off command's release run of the top (``make
-  signoff-release-cluster``) had not run when this record was written.
+- CI has not run on d9aadac or the records after it; it passed 9 of 9 on
+  c9f6ecc, and the commits since change records, documents,
+  ``signoff/pending`` and ``runs/signoff.csv`` only.
 - The top's minimum-period item at SS passes by 0.004 ps on every lane
   clock pin: the lane's slow timing view states a minimum period of
   908.996 ps against the 909 ps period, in the release-1.0 views and the
