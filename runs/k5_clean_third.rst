@@ -161,8 +161,9 @@ register's clock arrival and found the SDC's reference register again::
 
 On the uncommitted build of 4261e23 the lane's func SS SDC written from the
 release-1.0 database named ``u_operand.row_first[6]$_DFFE_PP_/CLK`` at
-380.165 ps, and the readback failed on it (``runs/k5_clean.rst``); written
-from the ECO's database it names ``u_lane_in.spn_credit`` at 380.340 ps.
+380.165 ps, and the readback failed on it (``runs/k5_clean.rst``); on this
+build, written from the ECO's database, it names ``u_lane_in.spn_credit``
+at 380.340 ps.
 
 Release runs
 ------------
