@@ -258,9 +258,9 @@ Failed or not run
 -----------------
 
 - Nothing failed.
-- CI has not run on d9aadac or the records after it; it passed 9 of 9 on
-  c9f6ecc, and the commits since change records, documents,
-  ``signoff/pending`` and ``runs/signoff.csv`` only.
+- CI passed 9 of 9 steps on a fresh clone of 733150d, which holds this
+  record, with an empty ``HOME``, in 1,498 s; it runs no whole sign-off and
+  no layout past placement.
 - The top's minimum-period item at SS passes by 0.004 ps on every lane
   clock pin: the lane's slow timing view states a minimum period of
   908.996 ps against the 909 ps period, in the release-1.0 views and the
